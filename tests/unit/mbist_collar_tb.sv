@@ -18,7 +18,9 @@ module mbist_collar_tb;
   // Clock and static pins
   // ------------------------------------------------------------------------
 
-  logic clk = 1'b0;
+  logic clk;
+
+  initial clk = 1'b0;
 
   always #5 clk = !clk;
 
@@ -173,6 +175,11 @@ module mbist_collar_tb;
     end
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+    if ({reset_west, reset_middle, reset_east, reset_bist} != {3'b000, !bist_mode}) begin
+      $error("group resets %b%b%b, MBIST reset %b after release", reset_west, reset_middle,
+             reset_east, reset_bist);
+      errors++;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -313,6 +320,10 @@ module mbist_collar_tb;
     while (reset_bist)
       @(negedge clk);
     release_cycle = cycle;
+    if (!(reset_west && reset_middle && reset_east)) begin
+      $error("functional groups left reset during MBIST");
+      errors++;
+    end
 
     while (!mbist_done && cycle - release_cycle < 16000)
       @(negedge clk);
