@@ -1,0 +1,100 @@
+# ============================================================================
+# tools.mk
+# Tool settings and rules for synthesis and equivalence
+# ============================================================================
+
+TOP     ?= ardrossan
+RESET   ?= rst_n
+BUILD   ?= build
+THREADS ?= 8
+PYTHON  ?= python3
+
+# tool commands, for rules here and in the Makefile
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# ---------------------------------------------------------------- kit libraries
+
+# The kit ships most Liberty files compressed; the tools get plain copies
+# under $(LIB_DIR), made at run time and never committed.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR     := $(BUILD)/lib
+
+# Flops and clock gates are RVT; the logic may take further thresholds.
+LOGIC_VTS   ?= RVT LVT
+LOGIC_GROUPS = AO:211120 OA:211120 SIMPLE:211120 INVBUF:220122
+MACROS       = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+lib_group    = $(word 1,$(subst :, ,$(1)))
+lib_date     = $(word 2,$(subst :, ,$(1)))
+logic_libs   = $(foreach vt,$(LOGIC_VTS),$(foreach group,$(LOGIC_GROUPS),\
+                 $(LIB_DIR)/asap7sc7p5t_$(call lib_group,$(group))_$(vt)_$(1)_nldm_$(call lib_date,$(group)).lib))
+sequence_lib = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+MACRO_LIBS   = $(MACROS:%=$(KIT_LIB_DIR)/%.lib)
+
+# The first file sets the units (ps, fF); macros come last.
+LIB_SLOW    = $(call sequence_lib,SS) $(call logic_libs,SS) $(MACRO_LIBS)
+LIB_TYPICAL = $(call sequence_lib,TT) $(call logic_libs,TT) $(MACRO_LIBS)
+LIB_FAST    = $(call sequence_lib,FF) $(call logic_libs,FF) $(MACRO_LIBS)
+
+# The kit's own list, then every flop without a scan twin and the latches.
+KIT_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_DONT_USE = $(KIT_DONT_USE) DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+.PHONY: libs
+libs: $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST)
+
+# ---------------------------------------------------------------- synthesis
+
+RTL_FILES ?= rtl/ardrossan_pkg.sv $(filter-out rtl/ardrossan_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE  ?= constraints/ardrossan.sdc
+SYNTH_DIR ?= $(BUILD)/synth
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     = $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_LOG     = $(SYNTH_DIR)/synth.log
+
+# The SDC is copied as it stands: without a mode variable it gives the merged
+# mode, which the layout flow times too.
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_SLOW)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	env -u SIGNOFF_MODE -u SDC_MODE \
+	  SYNTH_TOP=$(TOP) SYNTH_RESET=$(RESET) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(LIB_SLOW)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SDC_FILE) SYNTH_OUT=$(SYNTH_DIR) \
+	  SYNTH_THREADS=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(SYNTH_LOG) 2>&1 || { tail -n 40 $(SYNTH_LOG); exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_LOG) || true
+	cp $(SDC_FILE) $(SYNTH_SDC)
+
+.PHONY: synth cells-synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+cells-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
+	$(PYTHON) scripts/count_cells.py --liberty $(filter %.lib,$(LIB_SLOW)) -- $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------- equivalence
+
+# Each job runs in its own real folder, with its inputs one level below.
+EQ_DIR         ?= $(BUILD)/eqcheck
+PLACED_NETLIST ?= $(BUILD)/flow/5_stitch.v
+EQ_WALL_S      ?= 3600
+EQ_JOB          = $(PYTHON) tools/eqcheck/make_job.py --top $(TOP) --threads $(THREADS) \
+                    --wall $(EQ_WALL_S) --libs "$(LIB_SLOW)" --rtl "$(RTL_FILES)"
+
+.PHONY: eqcheck-synth eqcheck-placed
+eqcheck-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
+	$(EQ_JOB) --stages $(SYNTH_DIR)/stages $(SYNTH_NETLIST) $(EQ_DIR)/synth
+	cd "$$(realpath $(EQ_DIR)/synth)" && $(EQCHECK) --config job.yaml
+
+# The placed netlist carries the stitched chains: scan_en is held at 0 and the
+# scan outputs are compared in no netlist.
+eqcheck-placed: $(PLACED_NETLIST) $(LIB_SLOW)
+	$(EQ_JOB) --scan --stages $(SYNTH_DIR)/stages $(PLACED_NETLIST) $(EQ_DIR)/placed
+	cd "$$(realpath $(EQ_DIR)/placed)" && $(EQCHECK) --config job.yaml
