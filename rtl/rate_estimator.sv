@@ -54,7 +54,7 @@ module rate_estimator
       4'd9:    return 4'd1;
       4'd10:   return 4'd3;
       4'd11:   return 4'd5;
-      default: return step;
+      default: return step + 4'd3;
     endcase
   endfunction
 
