@@ -1,0 +1,312 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, packets, registers and reset behaviour
+.. ============================================================================
+
+==========================
+Ardrossan-MD interface
+==========================
+
+1 Overview
+==========
+
+Ardrossan-MD takes superblocks of one or two interleaved VP9 streams on its
+west ingress and answers with decision records on the east egress and reference
+MV lists on the west candidate egress. Every port is synchronous to ``clk``.
+This document gives all that is seen at the ports, and is the basis of the
+testbench and of the reference model.
+
+2 Ports
+=======
+
+The block has the ports below. Widths are in bits, and each port sits on the
+edge named.
+
+================  ====  =====  ======  ====================================================
+Port              Dir   Width  Edge    Function
+================  ====  =====  ======  ====================================================
+``clk``           in    1      south   Clock, 1.0 GHz
+``rst_n``         in    1      south   Synchronous reset, active low
+``in_data``       in    128    west    Ingress beat
+``in_side``       in    16     west    Ingress sideband
+``in_valid``      in    1      west    Ingress beat offered
+``in_ready``      out   1      west    Ingress beat taken when ``in_valid`` is also high
+``cand_data``     out   64     west    MV list and reply beats
+``cand_valid``    out   1      west    Candidate beat offered
+``cand_ready``    in    1      west    Candidate beat taken when ``cand_valid`` is also high
+``dec_data``      out   64     east    Decision record
+``dec_valid``     out   1      east    Record offered
+``dec_ready``     in    1      east    Record taken when ``dec_valid`` is also high
+``scan_en``       in    1      south   Scan shift enable, static in a mode
+``test_mode``     in    1      south   Scan test mode, static in a mode
+``mbist_en``      in    1      south   Memory self-test mode, changed only in reset
+``scan_in``       in    12     south   Scan chain inputs
+``scan_out``      out   12     south   Scan chain outputs
+``mbist_done``    out   1      south   Self-test finished
+``mbist_fail``    out   17     south   Self-test failure, one bit a memory
+================  ====  =====  ======  ====================================================
+
+A beat moves on a rising edge of ``clk`` at which valid and ready are both
+high. A source holds valid and data stable until its beat moves. The block
+holds ``cand_valid`` and ``dec_valid``, and their data, in the same way. The
+block may lower ``in_ready`` in any cycle. Every input is registered at its
+pin, except ``cand_ready`` and ``dec_ready``, which load the output registers
+directly, and the three static pins. Every output comes straight from a
+register.
+
+3 Ingress
+=========
+
+3.1 Sideband
+------------
+
+The sideband word gives each beat its kind, as the next table shows.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[1:0]      Kind: 0 pixels, 1 header, 2 configuration write,
+           3 configuration read
+[2]        Stream, 0 or 1 (headers and configuration beats)
+[7:3]      Reserved, ignored
+[15:8]     Tag, returned in the reply to a configuration read
+=========  ==========================================================
+
+A superblock is a header followed by exactly 3,328 pixel beats. While a
+superblock is in progress every beat is taken as a pixel beat and the sideband
+is ignored. Between superblocks the ingress takes headers and configuration
+beats. A pixel beat offered between superblocks is taken and dropped.
+
+3.2 Header
+----------
+
+The header carries the position of the superblock and the three motion vectors
+of the upstream search, in the fields below. Motion vectors are two's
+complement in 1/8 pel and must lie in -16,383 to 16,383.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[15:0]     NEWMV row of LAST
+[31:16]    NEWMV column of LAST
+[47:32]    NEWMV row of GOLDEN
+[63:48]    NEWMV column of GOLDEN
+[79:64]    NEWMV row of ALTREF
+[95:80]    NEWMV column of ALTREF
+[102:96]   Superblock column (the left edge is at 64 times this)
+[110:104]  Superblock row (the top edge is at 64 times this)
+[112]      First superblock of a frame
+[113]      First superblock of a superblock row
+[114]      First superblock of a tile column in this row
+other      Reserved, write 0
+=========  ==========================================================
+
+3.3 Pixel beats
+---------------
+
+The 3,328 pixel beats form 13 blocks of 256 beats: the current pixels, then the
+twelve candidates of section 6 in index order. Beat ``b`` of a block holds rows
+``2q`` and ``2q+1`` of 8x8 block ``k``, where ``k = b >> 2`` and ``q = b & 3``.
+Pixel ``c`` (0 to 7) of row ``r`` (0 for the upper row) occupies bits
+``64r + 8c + 7`` down to ``64r + 8c`` as an unsigned byte. The 64 blocks of a
+superblock arrive in Z order. With ``k = {y2, x2, y1, x1, y0, x0}``, the block's
+column inside the superblock is ``{x2, x1, x0}`` and its row ``{y2, y1, y0}``,
+so that every 16x16 block is complete after 16 beats.
+
+3.4 Configuration beats
+-----------------------
+
+A configuration write carries its address in ``in_data[9:0]`` and its data in
+``in_data[63:32]``, and has no reply. A configuration read carries its address
+in ``in_data[9:0]`` and its tag in the sideband, and is answered by one reply
+beat on the candidate egress. After a read the ingress takes no further beat
+until the reply has been queued for the candidate egress.
+
+4 Registers
+===========
+
+Each stream has its own copy of the registers below, selected by the stream bit
+of the configuration beat. Writes go to the stream's shadow set, and reads
+return it. Unlisted bits read as 0 and are not stored. Unlisted addresses
+ignore writes and read as 0.
+
+=================  ==========  ===================================================  ==================
+Address            Name        Fields                                               Reset
+=================  ==========  ===================================================  ==================
+0x000              FRAME_SIZE  [12:0] width, [28:16] height, in pixels               3,840 by 2,160
+0x001              LAMBDA      [11:0] lambda, 4 fractional bits                      0
+0x002              VAR_16      [15:0] low, [31:16] high variance threshold           0
+0x003              VAR_32      As VAR_16, for 32x32 blocks                           0
+0x004              VAR_64      As VAR_16, for 64x64 blocks                           0
+0x010 + 4s + ctx   PART_COST   Bytes for none, horizontal, vertical, split           0
+0x020 + ctx        MODE_COST   Bytes for ZERO, NEW, NEAREST, NEAR                    0
+0x028 + ctx        REF_COST    Bytes for LAST, GOLDEN, ALTREF                        0
+0x100 + 64c + n    MV_COST     [11:0] cost of bin ``n`` of component ``c``           not reset
+0x3FF              IDENT       Read only, 0x41524431                                 constant
+=================  ==========  ===================================================  ==================
+
+In PART_COST, ``s`` is 0 for 16x16, 1 for 32x32 and 2 for 64x64 blocks, and the
+partition context ``ctx`` runs from 0 to 3. MODE_COST has seven mode contexts
+and REF_COST three reference contexts. In MV_COST, component 0 is the row and 1
+the column. Frame width and height must be multiples of 8 and at least 64.
+
+A header copies its stream's shadow set into the active set of the
+superblock's parity, which is the count of headers since reset, modulo 2. Every
+unit works on a superblock with the active set of its parity, so a write made
+between two superblocks applies from the next header of that stream, and a
+superblock still being decided keeps its own values.
+
+MV_COST is one table in memory with no shadow. Its entries for a superblock
+are read after that superblock's header and before its second candidate
+starts, and configuration arrives only between superblocks. A write therefore
+applies from the next header of its stream.
+
+5 Egress packets
+================
+
+5.1 Candidate egress
+--------------------
+
+Every candidate beat names its type in ``cand_data[63:60]``. A reply is one
+beat, laid out as follows.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[63:60]    0x2
+[59]       Stream
+[58:51]    Tag
+[50:41]    Address
+[40:32]    0
+[31:0]     Register data
+=========  ==========================================================
+
+An MV list packet is four beats for one superblock: a head beat and one beat a
+reference, LAST, GOLDEN and ALTREF in that order.
+
+=========  ================================  ================================
+Bits       Head beat                         Reference beat ``r``
+=========  ================================  ================================
+[63:60]    0x1                               0x4 + ``r``
+[59]       Stream                            NEAREST row [59:45]
+[58:52]    Superblock row                    NEAREST column [44:30]
+[51:45]    Superblock column                 NEAR row [29:15]
+[44:42]    Mode context                      NEAR column [14:0]
+[41:40]    Reference context
+[39:0]     0
+=========  ================================  ================================
+
+Motion vectors in a list are 15-bit two's complement. Packets are never
+interleaved, and leave in the order of the ingress beats that caused them: a
+reply at its read, and a list packet at its superblock's header.
+
+5.2 Decision egress
+-------------------
+
+Each decision record describes one prediction block, as the next table gives.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[63]       Last record of the superblock
+[62]       Stream
+[61:59]    8x8 row of the prediction block's top-left corner
+[58:56]    8x8 column of the same
+[55:54]    Size of the partitioned square: 0 64x64, 1 32x32, 2 16x16,
+           3 8x8
+[53:52]    Partition of that square: 0 none, 1 horizontal, 2 vertical
+[51:50]    Reference: 0 LAST, 1 GOLDEN, 2 ALTREF
+[49:48]    Mode: 0 ZERO, 1 NEW, 2 NEAREST, 3 NEAR
+[47:33]    MV row, 15-bit two's complement
+[32:18]    MV column
+[17:0]     Cost of the prediction block, saturated at 262,143
+=========  ==========================================================
+
+Records follow the chosen tree depth first, squares in Z order, horizontal
+halves top first and vertical halves left first. A prediction block wholly
+outside the frame has no record. The motion vector of a record is zero for
+ZERO, the header's NEWMV for NEW, and the superblock's own list entry for
+NEAREST and NEAR.
+
+6 Candidates
+============
+
+The twelve candidates of a superblock arrive in the order below.
+
+=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  =====  =======  ======
+Index    0      1      2       3       4       5       6        7      8        9      10       11
+=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  =====  =======  ======
+Mode     ZERO   NEW    ZERO    NEW     ZERO    NEW     NEAREST  NEAR   NEAREST  NEAR   NEAREST  NEAR
+Ref      LAST   LAST   GOLDEN  GOLDEN  ALTREF  ALTREF  LAST     LAST   GOLDEN   GOLDEN ALTREF   ALTREF
+=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  =====  =======  ======
+
+7 Ordering and shared resources
+===============================
+
+The cases in which two requests meet on one address or resource have the
+outcomes below.
+
+===================================  ======================================================
+Case                                 Outcome
+===================================  ======================================================
+Best stores at a candidate boundary  The first read of a candidate waits for the last write
+                                     of the previous one to the same store. No store is
+                                     read and written in one cycle.
+Above-row write-back against the     The next superblock reads its above row at its header.
+next superblock's read               The one word that a write-back overwrites and that the
+                                     next superblock of the stream still needs (its
+                                     above-left) is kept in a register first.
+Configuration against a superblock   A write goes to the shadow set and reaches a superblock
+in flight                            only through its header, so no superblock in flight
+                                     changes its parameters.
+MV_COST writes                       Apply from the next header of the stream.
+Reply and list packet                Leave in the order of the ingress beats that caused
+                                     them.
+Decision egress held off             The decision of a superblock is kept until its records
+                                     have left. The ingress stops before the second
+                                     candidate of the next superblock until then.
+Candidate egress held off            A list packet waits whole. The list of a superblock is
+                                     not built while the packet of the superblock two back
+                                     is still waiting, and the ingress then stops before
+                                     that superblock's second candidate.
+===================================  ======================================================
+
+8 Reset
+=======
+
+``rst_n`` is registered at its pin and reaches the logic through a register
+pipeline of three stages in all. While the block is in reset ``in_ready``,
+``cand_valid`` and ``dec_valid`` are low, so no port takes or offers a beat. A
+reset in mid-traffic drops every superblock in flight and any beat offered at
+the egresses. The configuration registers return to their reset values. The
+memories keep their contents, so after a reset each stream must start again at
+a frame start.
+
+``in_ready`` rises at the latest in the fourth cycle after the first rising
+edge at which ``rst_n`` is sampled high, and a beat offered from the first cycle
+after reset is taken as soon as ``in_ready`` is high. The block is between
+superblocks after reset, so that beat must be a header or a configuration
+beat.
+
+9 Memory self-test
+==================
+
+``mbist_en`` may change only while ``rst_n`` is low, and must be stable for at
+least one cycle before ``rst_n`` rises. With ``mbist_en`` high the self-test
+starts when reset ends, and the functional logic stays in reset, so no port
+takes or offers a beat. Every memory runs March C- (ten operations a word) at
+once. ``mbist_done`` rises when the run is over and stays high, and
+``mbist_fail`` then holds one sticky bit a memory, in the order of the
+integration notes. Leaving the self-test takes another reset with ``mbist_en``
+low.
+
+10 Scan
+=======
+
+``scan_en`` and ``test_mode`` are static in a mode. ``test_mode`` high makes
+each memory's read register take a bypass register that observes the memory's
+inputs, so no memory output reaches a flop in test. Twelve chains run from
+``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an inverted
+output, so each flop stores the inverse of the bit shifted into it, and a chain
+inverts its data when its length is odd. The chain lengths are in the
+integration notes.

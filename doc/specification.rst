@@ -1,0 +1,384 @@
+.. ============================================================================
+.. specification.rst
+.. Function, floorplan, clocking and budgets
+.. ============================================================================
+
+==============================
+Ardrossan-MD specification
+==============================
+
+1 Design
+========
+
+Ardrossan-MD is the inter partition decision engine of one VP9 encoder pipe.
+For each 64x64 superblock it takes the current pixels and twelve candidate
+predictions, measures each candidate on every 8x8 block, builds the cost of
+every block and block half from 8x8 to 64x64, picks the partition tree and the
+best candidate of each prediction block, and sends the tree east as decision
+records. It also builds the reference MV list of the next superblock and sends
+it west, so that the upstream stage can fetch the NEAREST and NEAR
+predictions. The ports, packets and registers are given in the interface
+document, *Ardrossan-MD interface*.
+
+The block is one flat level in ASAP7 with one clock at 1.0 GHz, 17 SRAM macros,
+memory self-test and full scan. The SoC has two pipes with one engine each, and
+each engine carries one 8K30 stream or two 4K60 streams.
+
+2 Function
+==========
+
+2.1 Statistics
+--------------
+
+Every pixel lane forms the absolute difference, the difference and its square
+of one current and one predicted pixel. Per candidate and 8x8 block the lanes
+reduce these to the statistics in the table below.
+
+=========  ====  ===========================================
+Statistic  Bits  Definition
+=========  ====  ===========================================
+SAD        14    sum of ``|cur - pred|``
+SUM        15    sum of ``cur - pred``, two's complement
+SSE        22    sum of ``(cur - pred)^2``
+=========  ====  ===========================================
+
+An 8x8 block lies inside the frame when its frame row is below ``height / 8``
+and its frame column below ``width / 8``. The statistics of an 8x8 block outside
+the frame count as zero.
+
+2.2 Block parts and costs
+-------------------------
+
+A superblock has 169 block parts: the 64 8x8 blocks, and for each of the 16
+16x16, the four 32x32 and the one 64x64 squares, the whole square and its top,
+bottom, left and right halves. The statistics of a part are the sums over its
+8x8 blocks. A part with no 8x8 block inside the frame is outside and is never
+used.
+
+The rate of candidate ``c`` is taken once per superblock:
+
+``R(c) = MODE_COST[mode_ctx][mode(c)] + REF_COST[ref_ctx][ref(c)] + MVR(c)``
+
+where ``MVR(c)`` is zero except for NEW candidates, for which it is
+``MV_COST[0][bin(|dr|)] + MV_COST[1][bin(|dc|)]`` with ``(dr, dc)`` the NEWMV of
+the reference less its NEAREST. ``bin(v)`` is ``v`` below 32 and
+``32 + floor(log2 v) - 5`` above, at most 41. The weighted rate is
+``LR(c) = (LAMBDA * R(c)) >> 4``. The cost of a part for a candidate is its SAD
+plus ``LR(c)``, saturated at ``2^26 - 1``.
+
+The best candidate of a part is the one with the least cost. A later candidate
+replaces the best only with a strictly lower cost, so equal costs keep the
+lower index. The best is kept as a 32-bit word of the force-split flag, the
+forbid-split flag, the candidate (4 bits) and the cost (26 bits).
+
+2.3 Variance flags
+------------------
+
+For a whole 16x16, 32x32 or 64x64 square of ``N`` pixels (256, 1,024 or 4,096)
+the candidate's variance measure is ``V = N * SSE - SUM^2``. Split is forced
+when ``V > N^2 * HIGH`` and forbidden when ``V < N^2 * LOW``, with the
+thresholds of that size. Outside 8x8 blocks count as zero and ``N`` keeps its
+nominal value. Halves and 8x8 blocks carry no flags. The flags of a part are
+those of its best candidate.
+
+2.4 Partition decision
+----------------------
+
+The tree is decided bottom up. For a square ``B`` of size ``S`` with its top-left
+8x8 at frame row ``gy`` and column ``gx`` (in 8x8 units), ``h = S / 16``,
+``rows8 = height / 8`` and ``cols8 = width / 8``:
+
+* ``B`` is outside when ``gy >= rows8`` or ``gx >= cols8``. It then costs 0 and
+  sends no record.
+* The edge set follows VP9. With ``has_rows = gy + h < rows8`` and
+  ``has_cols = gx + h < cols8``, all four partitions are allowed when both
+  hold, horizontal and split when only ``has_cols`` holds, vertical and split
+  when only ``has_rows`` holds, and split alone when neither holds. A limit
+  therefore applies only when the lower or right half starts outside the
+  frame.
+* The variance flags of the best whole-square candidate then narrow the set.
+  A forced split leaves split alone. A forbidden split removes split unless
+  split is the only partition left.
+* The partition context is ``above + 2 * left``. ``above`` is 1 when any
+  above-row entry over the columns of ``B`` holds a smaller block than ``S``,
+  and ``left`` the same for the left-column entries over its rows. Every block
+  of the superblock, inner ones too, takes these entries from the superblock's
+  outer neighbours, so the decision of a block never waits for a sibling. An
+  unavailable entry counts as 64x64.
+* The costs are ``C_none = best(whole) + LRp(none)``,
+  ``C_horz = best(top) + best(bottom) + LRp(horz)``,
+  ``C_vert = best(left) + best(right) + LRp(vert)`` and
+  ``C_split`` = the sum of the four children's decided costs + ``LRp(split)``,
+  where ``LRp(t) = (LAMBDA * PART_COST[size][ctx][t]) >> 4`` and an outside half
+  or child adds 0. Sums saturate at ``2^26 - 1``.
+* The least cost among the allowed partitions wins, with ties going to none,
+  then horizontal, vertical and split.
+
+An 8x8 block inside the frame costs its best. The decision records follow the
+chosen tree (interface, section 5.2).
+
+2.5 MV list and contexts
+------------------------
+
+Each superblock's list is built from eight neighbour positions of the row
+above and the left column, scanned in this order: above column 3, left row 3,
+above column 4, left row 4, above-left, above column 0, left row 0, above
+column 6. The above row is available when the superblock row is not 0 and the
+header does not start a frame, and an above entry when its column is also
+inside the frame. The left column is available unless the header starts a
+frame, a row or a tile, and a left entry when its row is also inside the
+frame. The above-left entry needs both.
+
+For each reference the first available entry of that reference gives NEAREST,
+and the first later one with a different vector gives NEAR. A missing vector is
+zero. Each vector is then clamped, in 1/8 pel, to rows
+``-8 * (y0 + 80)`` to ``8 * (height - y0 + 16)`` and columns
+``-8 * (x0 + 80)`` to ``8 * (width - x0 + 16)``, where ``(x0, y0)`` is the
+superblock's top-left pixel, and then to plus or minus 16,383. The comparison
+for NEAR uses the unclamped vectors.
+
+The mode context is ``3 * n_new + n_zero`` over the available entries of the
+first two positions, counting NEW and ZERO modes, and the reference context is
+the number of those entries that use LAST.
+
+2.6 Neighbour stores
+--------------------
+
+The above-row store holds one 64-bit entry per 8x8 column (vector, reference,
+mode and block size) at column ``480 * stream + column``, so that one 8K stream
+uses columns 0 to 959 and two 4K streams 480 each. The left column of each
+stream is kept in registers. When a superblock's tree is decided its bottom
+8x8 row is written to the above-row store and its right 8x8 column to the left
+column. The write first saves the old entry at its own last column, which is
+the above-left of the stream's next superblock.
+
+The list of a superblock is built once its header has been taken and the
+previous superblock, of either stream, has written back. Its packet leaves
+west, and its vectors and contexts are kept by parity for the rates and the
+records.
+
+3 Data flow and schedule
+========================
+
+The units are listed in data-flow order, west to east, with their memories.
+
+=====================  =====================================================  =========================
+Unit                   Function                                               Memories
+=====================  =====================================================  =========================
+Ingress and control    Port registers, framing, configuration, replies        none
+Configuration          Shadow set per stream, active set per parity           none
+Current buffer         Current pixels by superblock parity                    2 x fakeram_256x128
+Pixel lanes            Difference, absolute difference and square, per-8x8    none
+                       reduction
+Grid banks             Statistics of all candidates, set = parity, bank =     8 x fakeram_256x64
+                       8x8 quadrant, address = candidate x 16 + 16x16 index
+Tree selector          Parts, costs, flags, best per part, bottom-up          2 x fakeram7_256x32
+                       decision
+Rate estimator         Rates per candidate, MV cost table                     1 x fakeram7_256x32
+MV list builder        Above row, left columns, list, contexts                4 x fakeram_256x64
+Decision egress        Records of the chosen tree                             none
+Candidate egress       List packets and replies                               none
+Self-test              March C- controller, three group pipelines, a collar   none
+                       per memory
+=====================  =====================================================  =========================
+
+The pixel lanes follow the SAD datapath of *Optimization of Propagate Partial
+SAD and SAD Tree Motion Estimation Hardwired Engine for H.264* (section II):
+absolute differences with a deferred carry and carry-save rows in the
+reduction tree, with one carry-propagate adder per statistic at the end.
+
+At 16 lanes the ingress takes one beat a cycle, so a superblock of 3,329 beats
+leaves 71 cycles of the 3,400-cycle target (``13 x 4,096 / 16 + 72``) for
+configuration beats and gaps. At 8 lanes a beat takes two cycles.
+
+Candidate ``c`` reads the running bests from best store ``(c - 1) mod 2`` and
+writes them to store ``c mod 2``; candidate 0 only writes. About ten and a half
+parts are updated per 16x16, one a cycle. At a candidate boundary the first read
+of the next candidate waits for the last write of the previous one to the same
+store. The 32x32 and 64x64 accumulators are kept per candidate parity. During
+candidate 11 each square is decided as soon as its parts are final, and the
+decision egress then reads store 1 once per record.
+
+The ingress stops before the first beat of candidate 1 of a superblock while
+that superblock's rates are not ready, or while the previous superblock still
+has records to read out. With both egresses ready neither condition holds at
+that point.
+
+4 Latency budgets
+=================
+
+The two loop latencies of the requirements are budgeted as follows, in cycles.
+The figures measured by the testbench are in the README.
+
+=============================================  ========  ====
+Step                                           Decision  List
+=============================================  ========  ====
+Lane pipeline and 8x8 accumulation             8
+Crossing east and bank write                   5
+Bank read and part builder                     4
+Cost, flags, best read and compare             6
+Last 16x16, 32x32 and 64x64 parts              19
+Bottom-up decision of the last squares         6
+First record read and registered at the port   4
+Write-back of the edge entries                           4
+List build, deduplication and clamp                      12
+Crossing west and egress register                        6
+Total, against the bound                       52 of 96  22 of 40
+=============================================  ========  ====
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The die is a rectangle twice as wide, west to east, as it is high. Its core is
+the macro area with 1.5 um halos plus the standard-cell area over 0.54. The
+standard-cell area is counted after scan insertion, tap cells included and
+before the clock tree, and the flow computes the outline from the placed
+netlist. The macro area with halos is given below.
+
+===================  ==============  ===============  =====  ===============
+Macro                Size (um)       With halos (um)  Count  Area (um2)
+===================  ==============  ===============  =====  ===============
+fakeram_256x128      16.72 x 84.00   19.72 x 87.00    2      3,431
+fakeram_256x64       16.72 x 42.00   19.72 x 45.00    12     10,649
+fakeram7_256x32      8.36 x 42.00    11.36 x 45.00    3      1,534
+Total                                                 17     15,614
+===================  ==============  ===============  =====  ===============
+
+The outline that the measured cell area gives is stated in the README and in
+the runs table, and becomes a locked goal at RTL freeze.
+
+5.2 Macro placement
+-------------------
+
+The fakeram pins lie on M4 along the macro's west edge, so macros stand in R0
+(pins west) or MY (pins east) only, and each pin edge faces a logic channel.
+The 42 um macros stand in stacks of two, flush with the north core edge, and
+the current buffers singly, which leaves a band along the south edge for the
+datapath. The ten macro columns (eight of 19.72 um and two of 11.36 um with
+halos) form five facing pairs around five channels, west to east:
+
+1. West strip with the west port registers.
+2. Current buffer 0 (MY) and current buffer 1 (R0) around the first channel,
+   with the pixel lanes in the band below.
+3. Grid banks in four stacks around two channels: quadrants 0 and 1 of both
+   sets face the second channel, quadrants 2 and 3 the third. The tree selector
+   sits in the band below.
+4. Best stores and the MV cost table around the fourth channel, beside the
+   tree selector and rate estimator.
+5. Above-row stacks around the last channel, with the MV list builder below,
+   then the east strip with the east port registers.
+
+Only the per-8x8 statistics (one 64-bit word every four cycles) cross from the
+lanes to the grid banks, and only list beats and replies cross back west. Both
+crossings are registered every 60 um or less. The stock tap insertion leaves
+short rows beside macros without taps, so taps are placed by script in every
+row segment.
+
+5.3 Pins
+--------
+
+The ingress and candidate egress pins sit on the west edge, the decision
+egress on the east edge, and clock, reset, scan and self-test pins on the
+south edge. The north edge has no pins.
+
+6 Clocking
+==========
+
+The block has one clock, ``clk``, at 1.0 GHz in the functional, self-test and
+capture modes and 200 MHz in scan shift. Nothing is asynchronous. The clock
+enters on the south edge. A trunk runs west to east along the south band with
+branches up each channel, and the macro clock pins hang on the register tree,
+so a macro and the registers around it see the same latency. Clock tree wires
+use M5 and M6 at double width and spacing.
+
+Clock gates are instantiated through one wrapper around ICGx1_ASAP7_75t_R,
+with the test enable on ``scan_en``. They gate the lane pipeline, the tree
+selector accumulators, the decision registers, the configuration sets and the
+memory bypass registers.
+
+The modes differ only by case analysis on the static pins, as the table gives.
+
+=======  ======  =========  =========  ========  ==========================
+Mode     Period  scan_en    test_mode  mbist_en  Port budgets
+=======  ======  =========  =========  ========  ==========================
+func     1.0 ns  0          0          0         per interface
+mbist    1.0 ns  0          0          1         per interface
+capture  1.0 ns  0          1          0         40% of the period
+shift    5.0 ns  1          1          0         40% of the period
+=======  ======  =========  =========  ========  ==========================
+
+The port budgets count from the mean clock arrival at the registers: 500 ps on
+the ingress, 450 ps on the candidate egress, 400 ps on the decision egress and
+400 ps on the south pins. Setup uncertainty is 30 ps and hold 8 ps, with 5%
+derates on cells and nets and 10% on the memories, whose only timing view is
+typical.
+
+7 Power
+=======
+
+The grid has M1 and M2 rails, M5 straps over the macros to reach their M4
+supply pins, M6 straps, and M7 straps that are the block's supply pins. No
+signal or supply uses M8 or M9. With all 17 memories at full access, which is
+the self-test case, they add 42.5 mW (4 mW per 256x128, 2.5 mW per 256x64 and
+1.5 mW per 256x32). The static drop limit is 2% of 0.7 V, 14 mV, per rail.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flop is a scan flop (SDFH, which has only an inverted output), and no
+flop sits in the path of ``scan_en`` or ``test_mode``. Twelve chains of equal
+length within 5% are stitched by location after global placement, each from
+``scan_in`` to ``scan_out`` on the south edge, all on ``clk``. In test mode the
+read register of each memory takes a bypass register, which captures an XOR of
+the memory's data, address and control inputs. Every memory input is then
+observed by a flop and every memory output path is driven by one.
+
+8.2 Memory self-test
+--------------------
+
+One controller runs March C- on all 17 memories at once, ten operations a
+word, 2,560 operations in all. Three pipelines carry the operations to the
+west (current buffers), middle (grid banks) and east (best stores, MV cost
+table, above-row banks) groups. Each memory's collar compares its own read
+data with the expected background and keeps a sticky fail bit. The run starts
+when the internal reset ends with ``mbist_en`` high, takes about 2,600 cycles
+of the 16,000 allowed, and ends with ``mbist_done``. The group map is in the
+integration notes.
+
+9 Budgets
+=========
+
+The targets and where each is measured are listed below.
+
+=================  ====================================================  ===============================
+Target             Figure                                                Measured by
+=================  ====================================================  ===============================
+Clock              1.0 ns at SS, 30 ps setup and 8 ps hold uncertainty,  sign-off timing
+                   5% OCV, hold also at FF
+Macro paths        50 ps setup slack to and from every macro pin, SS     project script on sign-off paths
+SLVT share         at most 28% of cells                                  project script on the netlist
+Size               about 50,000 cells, limit 100,000                     sign-off size check
+Utilization        54% after macros and 1.5 um halos                     floorplan check
+Throughput         ``13 x 4,096 / LANES + 72`` cycles a superblock       testbench workload run
+Decision latency   at most 96 cycles                                     testbench workload run
+List loop          at most 40 cycles                                     testbench workload run
+Self-test          under 16,000 cycles, pass or fail per memory          testbench self-test runs
+Scan               12 chains within 5%                                   floorplan check, shift simulation
+Static IR drop     2% per rail                                           sign-off drop analysis
+Routing            M1 to M7                                              sign-off routing check
+=================  ====================================================  ===============================
+
+Every read of a memory is registered in its read cycle behind at most two
+gates, and every memory input comes from a register through the collar
+multiplexer alone. The memory clock-to-output of 218 ps carries a 10% derate
+(240 ps), and its 50 ps setup becomes 55 ps. A path from a memory to its read
+register then uses about 350 ps of the period, and a path from a register
+through the collar to a memory pin about 200 ps, which leaves the 50 ps margin
+when the registers stand beside the pins. The memories also need 50 ps of hold
+at every corner, so the channels keep room for hold buffers.
