@@ -1,0 +1,143 @@
+# ============================================================================
+# test_cases.py
+# Generated cases against the model and a brute-force recount
+# ============================================================================
+
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPOSITORY = os.path.dirname(os.path.dirname(HERE))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+
+import ardrossan_model as m  # noqa: E402
+
+CASE_NAMES = ("workload", "config", "edges", "reset", "stalls")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def read_ingress(name):
+    beats = []
+    for word in read_hex(os.path.join(CASES, name, "ingress.hex")):
+        beats.append((word >> 128, word & ((1 << 128) - 1)))
+    return beats
+
+
+# ---------------------------------------------------------------- brute force
+
+def superblock_images(beats, index):
+    """Thirteen 64x64 images of superblock `index`, placed pixel by pixel."""
+    # pixel beats may carry any sideband, so walk superblock by superblock
+    found = -1
+    position = 0
+    while True:
+        side, _ = beats[position]
+        if side & 3 == m.KIND_HEADER:
+            found += 1
+            if found == index:
+                break
+            position += m.PIXEL_BEATS
+        position += 1
+    images = [[[0] * 64 for _ in range(64)] for _ in range(13)]
+    for n in range(m.PIXEL_BEATS):
+        data = beats[position + 1 + n][1]
+        block, beat = divmod(n, 256)
+        k, q = divmod(beat, 4)
+        x8 = sum(((k >> (2 * j)) & 1) << j for j in range(3))
+        y8 = sum(((k >> (2 * j + 1)) & 1) << j for j in range(3))
+        for r in range(2):
+            for c in range(8):
+                images[block][8 * y8 + 2 * q + r][8 * x8 + c] = (data >> (64 * r + 8 * c)) & 0xFF
+    return beats[position], images
+
+
+def brute_force_stats(images, candidate, part, rows_inside, cols_inside):
+    y8, x8, h8, w8 = part
+    sad = total = sse = 0
+    for y in range(8 * y8, 8 * (y8 + h8)):
+        for x in range(8 * x8, 8 * (x8 + w8)):
+            if y >= rows_inside or x >= cols_inside:
+                continue
+            d = images[0][y][x] - images[1 + candidate][y][x]
+            sad += abs(d)
+            total += d
+            sse += d * d
+    return sad, total, sse
+
+
+class BruteForceStatistics(unittest.TestCase):
+    """Statistics, costs and bests of one SB recounted from the committed ingress file."""
+
+    def check_superblock(self, case, index):
+        beats = read_ingress(case)
+        engine = m.Engine()
+        engine.run(beats)
+        sb = engine.superblocks[index]
+        (side, data), images = superblock_images(beats, index)
+        self.assertEqual(m.Header(side, data).sb_col, sb.header.sb_col)
+
+        # pixels inside the frame, counted from the frame size and position
+        rows_inside = min(64, sb.cfg.height - 64 * sb.header.sb_row)
+        cols_inside = min(64, sb.cfg.width - 64 * sb.header.sb_col)
+        checked = 0
+        for part in m.PARTS:
+            y8, x8, _, _ = part
+            outside = 8 * y8 >= rows_inside or 8 * x8 >= cols_inside
+            self.assertEqual(outside, (0, part) not in sb.part_table, part)
+            if outside:
+                continue
+            costs = []
+            for candidate in range(m.CANDIDATES):
+                stats = brute_force_stats(images, candidate, part, rows_inside, cols_inside)
+                self.assertEqual(stats, sb.part_table[(candidate, part)], (candidate, part))
+                costs.append(min(stats[0] + sb.lambda_rates[candidate], m.COST_MAX))
+            cost, candidate = min((cost, candidate) for candidate, cost in enumerate(costs))
+            self.assertEqual((sb.best[part].candidate, sb.best[part].cost), (candidate, cost), part)
+            checked += 1
+        return checked
+
+    def test_workload_first_superblock(self):
+        self.assertEqual(self.check_superblock("workload", 0), len(m.PARTS))
+
+    def test_edges_corner_superblock(self):
+        # SB (67, 119) of 4,320 lines and 7,672 columns: 32 lines and 56 columns inside
+        checked = self.check_superblock("edges", 6)
+        self.assertGreater(checked, 0)
+        self.assertLess(checked, len(m.PARTS))
+
+
+# ---------------------------------------------------------------- committed files
+
+class CommittedCases(unittest.TestCase):
+
+    def test_replay_matches_expected_files(self):
+        for name in CASE_NAMES:
+            with self.subTest(case=name):
+                records, cand = m.run(read_ingress(name))
+                self.assertEqual(records, read_hex(os.path.join(CASES, name, "dec.hex")))
+                self.assertEqual(cand, read_hex(os.path.join(CASES, name, "cand.hex")))
+                counts = read_hex(os.path.join(CASES, name, "count.hex"))
+                self.assertEqual(counts, [len(read_ingress(name)), len(records), len(cand)])
+
+    def test_generator_reproduces_the_committed_cases(self):
+        with tempfile.TemporaryDirectory() as folder:
+            subprocess.run([sys.executable, os.path.join(REPOSITORY, "model", "make_cases.py"),
+                            "--output", folder], check=True, stdout=subprocess.DEVNULL)
+            for name in CASE_NAMES:
+                for file_name in ("ingress.hex", "dec.hex", "cand.hex", "count.hex"):
+                    with self.subTest(case=name, file=file_name):
+                        with open(os.path.join(folder, name, file_name)) as new, \
+                                open(os.path.join(CASES, name, file_name)) as old:
+                            self.assertTrue(new.read() == old.read())
+
+
+if __name__ == "__main__":
+    unittest.main()
