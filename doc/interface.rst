@@ -135,9 +135,9 @@ Address            Name        Fields                                           
 =================  ==========  ===================================================  ==================
 0x000              FRAME_SIZE  [12:0] width, [28:16] height, in pixels               3,840 by 2,160
 0x001              LAMBDA      [11:0] lambda, 4 fractional bits                      0
-0x002              VAR_16      [15:0] low, [31:16] high variance threshold           0
-0x003              VAR_32      As VAR_16, for 32x32 blocks                           0
-0x004              VAR_64      As VAR_16, for 64x64 blocks                           0
+0x002              VAR_16      [15:0] low, [31:16] high variance threshold           high 0xFFFF
+0x003              VAR_32      As VAR_16, for 32x32 blocks                           high 0xFFFF
+0x004              VAR_64      As VAR_16, for 64x64 blocks                           high 0xFFFF
 0x010 + 4s + ctx   PART_COST   Bytes for none, horizontal, vertical, split           0
 0x020 + ctx        MODE_COST   Bytes for ZERO, NEW, NEAREST, NEAR                    0
 0x028 + ctx        REF_COST    Bytes for LAST, GOLDEN, ALTREF                        0
@@ -252,10 +252,12 @@ Case                                 Outcome
 Best stores at a candidate boundary  The first read of a candidate waits for the last write
                                      of the previous one to the same store. No store is
                                      read and written in one cycle.
-Above-row write-back against the     The next superblock reads its above row at its header.
-next superblock's read               The one word that a write-back overwrites and that the
-                                     next superblock of the stream still needs (its
-                                     above-left) is kept in a register first.
+Above-row write-back against the     The next superblock reads its above row only after the
+next superblock's read               previous superblock has written back, so a frame one
+                                     superblock wide reads the row just written. The one
+                                     word that a write-back overwrites and that the next
+                                     superblock of the stream still needs (its above-left)
+                                     is kept in a register first.
 Configuration against a superblock   A write goes to the shadow set and reaches a superblock
 in flight                            only through its header, so no superblock in flight
                                      changes its parameters.

@@ -64,6 +64,10 @@ def _register_masks():
 REGISTER_MASKS = _register_masks()
 RESET_VALUES = {address: 0 for address in REGISTER_MASKS}
 RESET_VALUES[ADDR_FRAME_SIZE] = (2160 << 16) | 3840
+# A high threshold of 0xFFFF never forces a split and a low one of 0 never
+# forbids one, so the variance test is off after reset.
+for address in ADDR_VAR:
+    RESET_VALUES[address] = 0xFFFF << 16
 
 
 class ModelError(Exception):
