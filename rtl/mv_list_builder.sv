@@ -111,17 +111,11 @@ module mv_list_builder
   assign parity_header = header_store;
 
   // write-back input register
-  logic              wb_stage_valid;
   logic              wb_stage_parity;
   edge_entry_t [7:0] wb_stage_bottom;
   edge_entry_t [7:0] wb_stage_right;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      wb_stage_valid <= 1'b0;
-    else
-      wb_stage_valid <= wb_valid;
-  end
+  logic              resolve_active;
+  logic [1:0]        resolve_pass;
 
   always_ff @(posedge clk) begin
     if (wb_valid) begin
@@ -170,7 +164,7 @@ module mv_list_builder
         ram_ce     <= 1'b1;
         write_step <= {write_step[0], 1'b0};
       end
-      if (wb_stage_valid)
+      if (resolve_active && resolve_pass == 2'd3)
         write_step <= 2'b01;
     end
   end
@@ -296,6 +290,43 @@ module mv_list_builder
   assign wb_nearest = sb_list[wb_stage_parity].nearest;
   assign wb_near    = sb_list[wb_stage_parity].near;
 
+  // Four resolvers turn candidate indices into MVs over four passes. The
+  // first two passes cover every entry that the next list reads (left rows
+  // 0, 3, 4 and, for a one-column frame, bottom columns 0, 3, 4, 6), so the
+  // next build waits two cycles only. Sizes of all entries go in pass 0.
+  localparam logic [3:0][3:0][3:0] PASS_SLOT = {
+    {4'h7, 4'h5, 4'h2, 4'h1},   // pass 3: bottom 1, 2, 5, 7
+    {4'hf, 4'he, 4'hd, 4'ha},   // pass 2: right 2, 5, 6, 7
+    {4'h9, 4'h6, 4'h0, 4'h4},   // pass 1: bottom 4, 0, 6, right 1
+    {4'h3, 4'h8, 4'hc, 4'hb}    // pass 0: right 3, 4, 0, bottom 3
+  };
+
+  // slot code: bit 3 = right column, bits 2:0 = entry index
+  edge_entry_t [3:0] resolve_edge;
+  neighbour_t  [3:0] resolve_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resolve_active <= 1'b0;
+      resolve_pass   <= 2'd0;
+    end else if (wb_valid) begin
+      resolve_active <= 1'b1;
+      resolve_pass   <= 2'd0;
+    end else if (resolve_active) begin
+      resolve_active <= (resolve_pass != 2'd3);
+      resolve_pass   <= resolve_pass + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] slot;
+      slot             = PASS_SLOT[resolve_pass][k];
+      resolve_edge[k]  = slot[3] ? wb_stage_right[slot[2:0]] : wb_stage_bottom[slot[2:0]];
+      resolve_entry[k] = make_entry(resolve_edge[k], wb_newmv, wb_nearest, wb_near);
+    end
+  end
+
   // left column, above-left and bottom row registers
   neighbour_t [1:0][7:0] left_column;
   neighbour_t [1:0]      above_left;
@@ -305,18 +336,33 @@ module mv_list_builder
   logic [6:0]            last_wb_col;
   logic                  previous_written;
 
+  always_ff @(posedge clk) begin
+    if (resolve_active) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [3:0] slot;
+        slot = PASS_SLOT[resolve_pass][k];
+        if (slot[3])
+          left_column[wb_stream][slot[2:0]] <= resolve_entry[k];
+        else
+          bottom_word[slot[2:0]] <= resolve_entry[k];
+      end
+      if (resolve_pass == 2'd0) begin
+        for (int i = 0; i < 8; i++) begin
+          left_column[wb_stream][i].size <= wb_stage_right[i].size;
+          bottom_word[i].size            <= wb_stage_bottom[i].size;
+        end
+      end
+    end
+  end
+
   // The old above word at column sb_col*8 + 7 is the SB's own above entry 7,
   // read at its header and kept per parity, so no extra read sits in the loop.
   always_ff @(posedge clk) begin
-    if (wb_stage_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        left_column[wb_stream][i] <= make_entry(wb_stage_right[i], wb_newmv, wb_nearest, wb_near);
-        bottom_word[i]                   <= make_entry(wb_stage_bottom[i], wb_newmv, wb_nearest, wb_near);
-      end
+    if (resolve_active && resolve_pass == 2'd0) begin
       above_left[wb_stream] <= above_left_pending[wb_stage_parity];
-      last_wb_stream               <= wb_stream;
-      last_wb_col                  <= wb_col;
-      write_base                   <= wb_col + (wb_stream ? STREAM1_BASE : 7'd0);
+      last_wb_stream        <= wb_stream;
+      last_wb_col           <= wb_col;
+      write_base            <= wb_col + (wb_stream ? STREAM1_BASE : 7'd0);
     end
   end
 
@@ -327,7 +373,7 @@ module mv_list_builder
     end else begin
       if (build_start)
         previous_written <= 1'b0;
-      if (wb_stage_valid) begin
+      if (resolve_active && resolve_pass == 2'd1) begin
         last_wb_valid    <= 1'b1;
         previous_written <= 1'b1;
       end
@@ -377,16 +423,33 @@ module mv_list_builder
                     && (last_wb_stream == build_stream)
                     && (last_wb_col == build_col);
 
+  neighbour_t [7:0] above_pick;
+  neighbour_t [7:0] left_pick;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      above_pick[j] = above_merge ? bottom_word[j] : above_raw[j];
+      left_pick[j]  = left_column[build_stream][j];
+    end
+  end
+
   logic             select_valid;
   logic             build_parity;
-  neighbour_t [7:0] above_entry;
-  neighbour_t [7:0] left_entry;
-  neighbour_t       corner_entry;
-  logic [7:0]       above_avail;
-  logic [7:0]       left_avail;
-  logic             corner_avail;
+  neighbour_t [7:0] position;
+  logic       [7:0] position_avail;
+  logic [7:0][1:0]  above_size;
+  logic [7:0][1:0]  left_size;
   logic [16:0]      row_high_base;
   logic [16:0]      col_high_base;
+  logic [7:0]       above_avail;
+  logic [7:0]       left_avail;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      above_avail[j] = above_ok && ({build_col, 3'(j)} < cols8);
+      left_avail[j]  = left_ok && ({build_row, 3'(j)} < rows8);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -395,39 +458,31 @@ module mv_list_builder
       select_valid <= build_start;
   end
 
+  // scan positions P0 to P7
   always_ff @(posedge clk) begin
     if (build_start) begin
-      build_parity <= pending_parity;
+      build_parity   <= pending_parity;
+      position[0]    <= above_pick[3];
+      position[1]    <= left_pick[3];
+      position[2]    <= above_pick[4];
+      position[3]    <= left_pick[4];
+      position[4]    <= above_left[build_stream];
+      position[5]    <= above_pick[0];
+      position[6]    <= left_pick[0];
+      position[7]    <= above_pick[6];
+      position_avail <= {above_avail[6], left_avail[0], above_avail[0], above_ok && left_ok,
+                         left_avail[4], above_avail[4], left_avail[3], above_avail[3]};
       for (int j = 0; j < 8; j++) begin
-        above_entry[j] <= above_merge ? bottom_word[j] : above_raw[j];
-        left_entry[j]  <= left_column[build_stream][j];
-        above_avail[j] <= above_ok && ({build_col, 3'(j)} < cols8);
-        left_avail[j]  <= left_ok && ({build_row, 3'(j)} < rows8);
+        above_size[j] <= above_avail[j] ? above_pick[j].size : 2'd0;
+        left_size[j]  <= left_avail[j] ? left_pick[j].size : 2'd0;
       end
-      above_left_pending[pending_parity] <= above_merge ? bottom_word[7] : above_raw[7];
-      corner_entry  <= above_left[build_stream];
-      corner_avail  <= above_ok && left_ok;
+      above_left_pending[pending_parity] <= above_pick[7];
       row_high_base <= {1'b0, cfg_active[pending_parity].height, 3'd0} + 17'd128;
       col_high_base <= {1'b0, cfg_active[pending_parity].width, 3'd0} + 17'd128;
     end
   end
 
   // -------------------------------------------------------------- scan stage
-  neighbour_t [7:0] position;
-  logic       [7:0] position_avail;
-
-  assign position[0] = above_entry[3];
-  assign position[1] = left_entry[3];
-  assign position[2] = above_entry[4];
-  assign position[3] = left_entry[4];
-  assign position[4] = corner_entry;
-  assign position[5] = above_entry[0];
-  assign position[6] = left_entry[0];
-  assign position[7] = above_entry[6];
-
-  assign position_avail = {above_avail[6], left_avail[0], above_avail[0], corner_avail,
-                           left_avail[4], above_avail[4], left_avail[3], above_avail[3]};
-
   logic [2:0][7:0] match;
   logic [7:0][7:0] same_mv;
   logic [2:0][7:0] first_hit;
@@ -453,7 +508,7 @@ module mv_list_builder
     end
   end
 
-  // contexts and sizes from P0 and P1
+  // contexts from P0 and P1
   logic [1:0] new_count;
   logic [1:0] zero_count;
   logic [1:0] last_count;
@@ -474,9 +529,6 @@ module mv_list_builder
   logic                   scan_valid;
   logic [2:0][7:0]        nearest_select;
   logic [2:0][7:0]        near_select;
-  mv_t  [7:0]             position_mv;
-  logic [7:0][1:0]        above_size;
-  logic [7:0][1:0]        left_size;
   logic [2:0]             scan_mode_ctx;
   logic [1:0]             scan_ref_ctx;
   logic signed [18:0]     row_low;
@@ -495,12 +547,6 @@ module mv_list_builder
     if (select_valid) begin
       nearest_select <= first_hit;
       near_select    <= second_hit;
-      for (int i = 0; i < 8; i++) begin
-        position_mv[i].row <= position[i].row;
-        position_mv[i].col <= position[i].col;
-        above_size[i]      <= above_avail[i] ? above_entry[i].size : 2'd0;
-        left_size[i]       <= left_avail[i] ? left_entry[i].size : 2'd0;
-      end
       scan_mode_ctx <= mode_ctx;
       scan_ref_ctx  <= last_count;
       row_low  <= -$signed({3'd0, build_row, 9'd0}) - 19'sd640;
@@ -511,6 +557,16 @@ module mv_list_builder
   end
 
   // -------------------------------------------------------------- pick stage
+  // position and sizes hold still until the next build
+  mv_t [7:0] position_mv;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      position_mv[i].row = position[i].row;
+      position_mv[i].col = position[i].col;
+    end
+  end
+
   mv_t [2:0]          nearest_raw;
   mv_t [2:0]          near_raw;
   logic signed [14:0] row_low_limit;
@@ -637,6 +693,8 @@ module mv_list_builder
       assert (!(hdr_valid && pending_valid));
       // one write-back per built list
       assert (!(wb_valid && previous_written));
+      // no write-back while the previous one is still being resolved
+      assert (!(wb_valid && resolve_active));
       // no write-back while a list is being built or sent
       assert (!(wb_valid && (select_valid || scan_valid || pick_valid || sending)));
       // no header while a list is being sent

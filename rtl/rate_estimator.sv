@@ -112,6 +112,7 @@ module rate_estimator
   logic        [5:0][14:0] magnitude;
   logic        [5:0][5:0]  bin;
   logic                    table_stream;
+  logic        [11:0]      lambda;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -135,6 +136,7 @@ module rate_estimator
                              - 16'(sb_list[active_parity].nearest[r].col);
       end
       table_stream <= parity_header[active_parity].stream;
+      lambda       <= cfg_active[active_parity].lambda;
     end
   end
 
@@ -317,7 +319,6 @@ module rate_estimator
   logic [3:0] issue_candidate;
   logic       issue;
 
-  assign issue_candidate = step_candidate(step);
   assign issue = issue_active
               && (candidate_mode(issue_candidate) != MODE_NEW
                || mv_rate_valid[candidate_ref(issue_candidate)]);
@@ -335,11 +336,20 @@ module rate_estimator
     end
   end
 
-  // base rate: mode cost plus reference cost
+  // the candidate of the next step is decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    if (start)
+      issue_candidate <= step_candidate(4'd0);
+    else if (issue)
+      issue_candidate <= step_candidate(step + 4'd1);
+  end
+
+  // mode, reference and MV costs of the candidate
   logic        base_valid;
   logic        base_last;
   logic [3:0]  base_candidate;
-  logic [8:0]  base_rate;
+  logic [7:0]  base_mode_rate;
+  logic [7:0]  base_ref_rate;
   logic [12:0] base_mv_rate;
   logic [1:0]  issue_mode;
   logic [1:0]  issue_ref;
@@ -362,8 +372,8 @@ module rate_estimator
     if (issue) begin
       base_last      <= (step == 4'd11);
       base_candidate <= issue_candidate;
-      base_rate      <= 9'(cfg_active[active_parity].mode_cost[mode_ctx][issue_mode])
-                      + 9'(cfg_active[active_parity].ref_cost[ref_ctx][issue_ref]);
+      base_mode_rate <= cfg_active[active_parity].mode_cost[mode_ctx][issue_mode];
+      base_ref_rate  <= cfg_active[active_parity].ref_cost[ref_ctx][issue_ref];
       base_mv_rate   <= (issue_mode == MODE_NEW) ? mv_rate[issue_ref] : 13'd0;
     end
   end
@@ -385,7 +395,7 @@ module rate_estimator
     if (base_valid) begin
       rate_last      <= base_last;
       rate_candidate <= base_candidate;
-      rate           <= 14'(base_rate) + 14'(base_mv_rate);
+      rate           <= 14'(base_mode_rate) + 14'(base_ref_rate) + 14'(base_mv_rate);
     end
   end
 
@@ -394,9 +404,6 @@ module rate_estimator
   logic             product_last;
   logic [3:0]       product_candidate;
   logic [3:0][15:0] partial;
-  logic [11:0]      lambda;
-
-  assign lambda = cfg_active[active_parity].lambda;
 
   always_ff @(posedge clk) begin
     if (reset)
