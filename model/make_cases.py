@@ -388,6 +388,21 @@ def case_edges():
     b.superblock(0, 67, 118, flipped, Scene(("q", 6, 8, ("h", 10, 3), 1)), row_start=1)
     b.superblock(1, 33, 29, big, Scene(("q", ("h", 7, 9), 6, 11, ("r",))), tile_start=1)
     b.superblock(0, 67, 119, big, Scene(("q", 10, ("v", 6, 8), 1, 7)))
+
+    # Stream 1 then goes to a frame one SB wide, so each SB sits right under the
+    # previous one and its list must come from that SB's bottom row. The bottom
+    # rows carry NEW and NEAREST MVs that change from row to row, so a list read
+    # before the previous write-back would differ.
+    b.write(1, m.ADDR_FRAME_SIZE, 192 << 16 | 64)
+    column = [(8, -16), (-12, 4), (20, 12)]
+    b.superblock(1, 0, 0, column, Scene(("h", ("v", 0, 2), ("v", ("v", 3, 1), ("v", 5, 0)))),
+                 frame_start=1, row_start=1)
+    column = [(4, -4), (-4, 10), (12, 20)]
+    b.superblock(1, 1, 0, column, Scene(("h", ("v", 6, 10), ("v", ("v", 1, 5), ("v", 8, 3)))),
+                 row_start=1)
+    column = [(-20, 8), (16, -8), (-4, -12)]
+    b.superblock(1, 2, 0, column, Scene(("h", ("v", 9, 6), ("v", ("v", 7, 11), ("v", 3, 1)))),
+                 row_start=1)
     return b
 
 

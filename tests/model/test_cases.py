@@ -114,6 +114,69 @@ class BruteForceStatistics(unittest.TestCase):
         self.assertLess(checked, len(m.PARTS))
 
 
+# ---------------------------------------------------------------- one SB wide frame
+
+def list_from_above(entries):
+    """NEAREST, NEAR and contexts from the above row alone (left and above-left off)."""
+    scanned = [entries[j] for j in (3, 4, 0, 6)]
+    nearest = []
+    near = []
+    for ref in range(3):
+        mvs = [e.mv for e in scanned if e.ref == ref]
+        first = mvs[0] if mvs else (0, 0)
+        later = [mv for mv in mvs[1:] if mv != first]
+        nearest.append(first)
+        near.append(later[0] if later else (0, 0))
+    mode_ctx = 3 * (scanned[0].mode == m.NEW) + (scanned[0].mode == m.ZERO)
+    ref_ctx = int(scanned[0].ref == m.LAST)
+    return nearest, near, mode_ctx, ref_ctx
+
+
+class AboveRowHandover(unittest.TestCase):
+    """Each SB of a frame one SB wide takes its list from the SB just before it."""
+
+    def column_superblocks(self):
+        engine = m.Engine()
+        engine.run(read_ingress("edges"))
+        column = [sb for sb in engine.superblocks if sb.cfg.width == 64]
+        self.assertGreaterEqual(len(column), 3)
+        first = column[0].index
+        for row, sb in enumerate(column):
+            self.assertEqual(sb.index, first + row)
+            self.assertEqual((sb.header.stream, sb.header.sb_row, sb.header.sb_col),
+                             (column[0].header.stream, row, 0))
+            self.assertEqual((sb.header.frame_start, sb.header.row_start), (int(row == 0), 1))
+        return column
+
+    def test_list_is_the_bottom_row_of_the_previous_superblock(self):
+        column = self.column_superblocks()
+        for previous, sb in zip(column, column[1:]):
+            with self.subTest(sb_row=sb.header.sb_row):
+                bottom = m.coverage_map(previous.records)[7]
+                nearest, near, mode_ctx, ref_ctx = list_from_above(bottom)
+                self.assertEqual(sb.sb_list.nearest, nearest)
+                self.assertEqual(sb.sb_list.near, near)
+                self.assertEqual((sb.sb_list.mode_ctx, sb.sb_list.ref_ctx), (mode_ctx, ref_ctx))
+                self.assertEqual(sb.sb_list.above_size, [e.size for e in bottom])
+                self.assertEqual(sb.sb_list.left_size, [0] * 8)
+
+    def test_bottom_rows_are_distinctive(self):
+        # Non-zero list MVs that change from row to row, so a list built from
+        # the row before the previous write-back gives other values.
+        column = self.column_superblocks()
+        for row, sb in enumerate(column[1:], 1):
+            with self.subTest(sb_row=row):
+                self.assertNotIn((0, 0), sb.sb_list.nearest)
+                used = [r for r in sb.records if r.mode in (m.NEAREST, m.NEAR) and r.mv != (0, 0)]
+                self.assertTrue(used)
+                if row >= 2:
+                    stale = list_from_above(m.coverage_map(column[row - 2].records)[7])
+                    current = (sb.sb_list.nearest, sb.sb_list.near, sb.sb_list.mode_ctx,
+                               sb.sb_list.ref_ctx)
+                    self.assertNotEqual(stale, current)
+        self.assertTrue(any(mv != (0, 0) for sb in column[1:] for mv in sb.sb_list.near))
+
+
 # ---------------------------------------------------------------- committed files
 
 class CommittedCases(unittest.TestCase):
