@@ -252,12 +252,12 @@ Case                                 Outcome
 Best stores at a candidate boundary  The first read of a candidate waits for the last write
                                      of the previous one to the same store. No store is
                                      read and written in one cycle.
-Above-row write-back against the     The next superblock reads its above row only after the
-next superblock's read               previous superblock has written back, so a frame one
-                                     superblock wide reads the row just written. The one
-                                     word that a write-back overwrites and that the next
-                                     superblock of the stream still needs (its above-left)
-                                     is kept in a register first.
+Above-row write-back against the     A superblock's list always sees the bottom row that the
+next superblock's read               previous superblock wrote back, also when that
+                                     superblock sits directly above (a frame one superblock
+                                     wide). The one word that a write-back overwrites and
+                                     that the next superblock of the stream still needs (its
+                                     above-left) is kept in a register first.
 Configuration against a superblock   A write goes to the shadow set and reaches a superblock
 in flight                            only through its header, so no superblock in flight
                                      changes its parameters.
