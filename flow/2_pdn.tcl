@@ -1,0 +1,65 @@
+# ============================================================================
+# 2_pdn.tcl
+# Power grid from rails to M7 supply pins
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+load_libraries
+read_db $flow_dir/1_floorplan.odb
+
+# ---------------------------------------------------------------- supply nets
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+
+# M6 runs parallel to the rails, so M5 straps cross the whole core to join
+# them; over the macros the same straps land on the M4 supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# ---------------------------------------------------------------- macro grid
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
+    -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ---------------------------------------------------------------- checks
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "$unconnected supply pins unconnected"
+}
+
+write_db $flow_dir/2_pdn.odb
