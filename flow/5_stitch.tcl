@@ -1,0 +1,275 @@
+# ============================================================================
+# 5_stitch.tcl
+# Scan chains by location and static pin trees
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+load_libraries
+read_db $flow_dir/4_place.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------- clock of each flop
+
+# Each flop must trace back to the clk port through clock gates and buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return "undriven [$net getName]"
+        }
+        set driver_inst [$driver getInst]
+        set master [[$driver_inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set net [[$driver_inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+            set net [[$driver_inst findITerm A] getNet]
+        } else {
+            return "[$driver_inst getName] ($master)"
+        }
+    }
+    return unknown
+}
+
+set flops {}
+set foreign 0
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ne "clk"} {
+        puts "ERROR: [$inst getName] is clocked from $root"
+        incr foreign
+        continue
+    }
+    lappend flops [list $inst {*}[center $inst]]
+}
+if {$foreign > 0} {
+    error "$foreign flops are not clocked from clk"
+}
+
+# ---------------------------------------------------------------- chains by location
+
+# Equal slices from west to east; each chain runs north up the west half of its
+# slice and back south down the east half, so both ends lie on the south edge
+set flops [lsort -integer -index 1 $flops]
+set flop_count [llength $flops]
+set chains {}
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set first [expr {$i * $flop_count / $scan_chain_count}]
+    set last  [expr {($i + 1) * $flop_count / $scan_chain_count - 1}]
+    set slice [lrange $flops $first $last]
+    set half  [expr {[llength $slice] / 2}]
+    set up    [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
+    set down  [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
+    lappend chains [lmap item [concat $up $down] {lindex $item 0}]
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# ---------------------------------------------------------------- stitch
+
+set chain_file [open $flow_dir/scan_chains.txt w]
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set chain [lindex $chains $i]
+    set previous [port_net "scan_in\[$i\]"]
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net [$inst findITerm QN] "scan_link_[$inst getId]"]
+    }
+
+    # The scan output is tied low in the netlist until its chain ends on it
+    set out_bterm [$block findBTerm "scan_out\[$i\]"]
+    set out_net [$out_bterm getNet]
+    if {$out_net ne "NULL"} {
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+                $iterm disconnect
+                if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+                    set used 0
+                    foreach tie_iterm [$tie getITerms] {
+                        if {[$tie_iterm isOutputSignal] && [$tie_iterm getNet] ne "NULL"} {
+                            set used 1
+                        }
+                    }
+                    if {!$used} {
+                        odb::dbInst_destroy $tie
+                    }
+                }
+            }
+        }
+        if {[llength [$out_net getITerms]] > 0 || [llength [$out_net getBTerms]] > 1} {
+            $out_bterm disconnect
+            set out_net "NULL"
+        }
+    }
+    if {$out_net eq "NULL"} {
+        set out_net [odb::dbNet_create $block "scan_out_$i"]
+        $out_bterm connect $out_net
+    }
+    set last_qn [[lindex $chain end] findITerm QN]
+    set last_net [$last_qn getNet]
+    if {[llength [$last_net getITerms]] == 1 && [string match scan_link_* [$last_net getName]]} {
+        $last_qn disconnect
+        odb::dbNet_destroy $last_net
+        $last_qn connect $out_net
+    } else {
+        # A last flop with functional loads drives its scan output through a buffer
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer_cell] "scan_out_buffer_$i"]
+        [$buffer findITerm A] connect $last_net
+        [$buffer findITerm Y] connect $out_net
+        lassign [center [lindex $chain end]] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+
+    puts $chain_file "chain $i scan_in\[$i\] scan_out\[$i\] [llength $chain]"
+    foreach inst $chain {
+        puts $chain_file "  [$inst getName]"
+    }
+    puts [format "Chain %2d: %5d flops" $i [llength $chain]]
+}
+close $chain_file
+
+set tie_net [$block findNet scan_in_tie_low]
+if {[llength [$tie_net getITerms]] != 1} {
+    error "scan inputs left on the tie net: [expr {[llength [$tie_net getITerms]] - 1}]"
+}
+odb::dbInst_destroy [$block findInst scan_in_tie]
+odb::dbNet_destroy $tie_net
+
+# ---------------------------------------------------------------- static pin trees
+
+# Loads are split along the longer side of their box until each group fits one
+# buffer, and each level of buffers is then split the same way up to the port
+proc split_loads {loads} {
+    if {[llength $loads] <= $::scan_buffer_fanout} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc buffer_tree {port} {
+    set net [port_net $port]
+    $net setDoNotTouch 0
+
+    # Buffers from placement's own repair are taken out first
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out_net [[$inst findITerm Y] getNet]
+            foreach load [$out_net getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+            incr removed
+            set again 1
+        }
+    }
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+    }
+    set master [$::db findMaster $::scan_buffer_cell]
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $::scan_buffer_fanout} {
+        set next {}
+        set index 0
+        foreach group [split_loads $loads] {
+            set name "${port}_tree_${level}_$index"
+            set buffer [odb::dbInst_create $::block $master $name]
+            set buffer_net [odb::dbNet_create $::block $name]
+            [$buffer findITerm Y] connect $buffer_net
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load iterm x y
+                $iterm disconnect
+                $iterm connect $buffer_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+            incr buffers
+        }
+        set loads $next
+        incr level
+    }
+    puts [format "Tree on %-10s %4d buffers in %d levels, %d loads at the port, %d earlier buffers removed" \
+        $port $buffers $level [llength $loads] $removed]
+}
+
+foreach port [list $scan_enable_port test_mode mbist_en] {
+    buffer_tree $port
+}
+
+global_connect
+
+write_db $flow_dir/5_stitch.odb
+write_def $flow_dir/5_stitch.def

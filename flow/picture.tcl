@@ -1,0 +1,24 @@
+# ============================================================================
+# picture.tcl
+# Small picture of the placed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+    read_lef $lef
+}
+foreach macro $macro_cells {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $flow_dir/6_detail.def
+
+set picture_file [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/layout.png"}]
+file mkdir [file dirname $picture_file]
+
+# Supply straps hide the cells at this size, so only M1 to M4 are drawn
+set options {}
+foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width 1200 {*}$options $picture_file
