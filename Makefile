@@ -1,0 +1,96 @@
+# ============================================================================
+# Makefile
+# Layout flow from the synthesized netlist to placement
+# ============================================================================
+
+# Tool commands and the synthesized netlist and SDC
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+FLOW_DIR     ?= build/flow
+FLOW_NETLIST ?= build/synth/ardrossan.v
+FLOW_SDC     ?= build/synth/ardrossan.sdc
+PICTURE      ?= doc/layout.png
+export FLOW_DIR FLOW_NETLIST FLOW_SDC PICTURE
+
+STAMP := $(PYTHON) scripts/stamp.py
+LOGS  := $(FLOW_DIR)/logs
+
+.PHONY: floorplan pdn scan place stitch detail timing ci-flow check-floorplan \
+        check-floorplan-bad check-constraints picture clean-flow FORCE
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn:       $(FLOW_DIR)/2_pdn.odb
+scan:      $(FLOW_DIR)/3_scan.odb
+place:     $(FLOW_DIR)/4_place.odb
+stitch:    $(FLOW_DIR)/5_stitch.odb
+detail:    $(FLOW_DIR)/6_detail.odb
+timing:    $(FLOW_DIR)/reports/summary.txt
+
+# ---------------------------------------------------------------- stages
+
+# A stage runs again only when the content of its script, the settings, the
+# SDC or the previous checkpoint changes; each stamp holds their hash.
+define stage
+$(FLOW_DIR)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(LOGS)
+	@$(STAMP) $$@ flow/settings.tcl flow/$(1).tcl $(FLOW_SDC) $(2)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	@echo "stage $(1)"
+	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/$(1).log; echo "stage $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,$(FLOW_NETLIST)))
+$(eval $(call stage,2_pdn,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_scan,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage,4_place,$(FLOW_DIR)/3_scan.odb))
+$(eval $(call stage,5_stitch,$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage,6_detail,$(FLOW_DIR)/5_stitch.odb))
+
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
+$(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb ;
+$(FLOW_DIR)/6_detail.def: $(FLOW_DIR)/6_detail.odb ;
+
+# ---------------------------------------------------------------- reports
+
+$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl
+	@mkdir -p $(LOGS)
+	@$(PNR) flow/report_timing.tcl > $(LOGS)/report_timing.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/report_timing.log; exit 1; }
+	@if [ -f scripts/count_cells.py ]; then \
+	    $(PYTHON) scripts/count_cells.py $(FLOW_DIR)/6_detail.v | tee $(FLOW_DIR)/reports/count_cells.txt; fi
+	@cat $@
+
+check-constraints: $(FLOW_DIR)/6_detail.odb
+	@$(PNR) flow/check_constraints.tcl > $(LOGS)/check_constraints.log 2>&1 \
+	    || { grep -E "^(ERROR|FAIL|Warning)" $(LOGS)/check_constraints.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_constraints.log
+
+check-floorplan: $(FLOW_DIR)/6_detail.def $(FLOW_DIR)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail.def \
+	    --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
+
+# The bad case must be caught: the check's failure is this target's success
+check-floorplan-bad:
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	        --settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/floorplan_bad.log; echo "bad floorplan passed the check"; exit 1; \
+	fi
+	@grep -E "FAIL" $(FLOW_DIR)/floorplan_bad.log
+	@echo "bad floorplan rejected as expected"
+
+ci-flow: check-constraints check-floorplan check-floorplan-bad
+
+picture: $(FLOW_DIR)/6_detail.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+	@ls -l $(PICTURE)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
