@@ -7,13 +7,16 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
+# The layout tool runs one script a call and exits with its status
+PNR          ?= $(LAYPNR) -exit
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 FLOW_DIR     ?= build/flow
-FLOW_NETLIST ?= build/synth/ardrossan.v
-FLOW_SDC     ?= build/synth/ardrossan.sdc
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC     ?= $(SYNTH_SDC)
+FLOW_LIBERTY ?= $(LIB_SLOW)
 PICTURE      ?= doc/layout.png
-export FLOW_DIR FLOW_NETLIST FLOW_SDC PICTURE
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_LIBERTY PICTURE
 
 STAMP := $(PYTHON) scripts/stamp.py
 LOGS  := $(FLOW_DIR)/logs
@@ -44,7 +47,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	    || { tail -n 30 $(LOGS)/$(1).log; echo "stage $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,$(FLOW_NETLIST)))
+$(eval $(call stage,1_floorplan,$(FLOW_NETLIST) $(FLOW_LIBERTY)))
 $(eval $(call stage,2_pdn,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_scan,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call stage,4_place,$(FLOW_DIR)/3_scan.odb))
@@ -52,7 +55,7 @@ $(eval $(call stage,5_stitch,$(FLOW_DIR)/4_place.odb))
 $(eval $(call stage,6_detail,$(FLOW_DIR)/5_stitch.odb))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
-$(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb ;
+$(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb ;
 $(FLOW_DIR)/6_detail.def: $(FLOW_DIR)/6_detail.odb ;
 
 # ---------------------------------------------------------------- reports
@@ -62,7 +65,7 @@ $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl
 	@$(PNR) flow/report_timing.tcl > $(LOGS)/report_timing.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/report_timing.log; exit 1; }
 	@if [ -f scripts/count_cells.py ]; then \
-	    $(PYTHON) scripts/count_cells.py $(FLOW_DIR)/6_detail.v | tee $(FLOW_DIR)/reports/count_cells.txt; fi
+	    $(PYTHON) scripts/count_cells.py --liberty $(filter %.lib,$(FLOW_LIBERTY)) -- $(FLOW_DIR)/6_detail.v | tee $(FLOW_DIR)/reports/count_cells.txt; fi
 	@cat $@
 
 check-constraints: $(FLOW_DIR)/6_detail.odb
@@ -70,8 +73,10 @@ check-constraints: $(FLOW_DIR)/6_detail.odb
 	    || { grep -E "^(ERROR|FAIL|Warning)" $(LOGS)/check_constraints.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_constraints.log
 
-check-floorplan: $(FLOW_DIR)/6_detail.def $(FLOW_DIR)/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail.def \
+# Checked on the legalized, stitched placement: after scan insertion and
+# before timing repair and the clock tree
+check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/5_stitch.def \
 	    --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
 
 # The bad case must be caught: the check's failure is this target's success

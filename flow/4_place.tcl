@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 open_stage $flow_dir/3_scan.odb
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 # The static test pins get their own trees once the chains are stitched

@@ -269,7 +269,14 @@ foreach port [list $scan_enable_port test_mode mbist_en] {
     buffer_tree $port
 }
 
+# ---------------------------------------------------------------- legalize
+
+# The chains and trees are legalized here, so that the floorplan targets are
+# checked on a legal placement before any timing repair
+detailed_placement
+check_placement
 global_connect
 
 write_db $flow_dir/5_stitch.odb
 write_def $flow_dir/5_stitch.def
+write_verilog $flow_dir/5_stitch.v

@@ -1,12 +1,12 @@
 # ============================================================================
 # 6_detail.tcl
-# Electrical repair and detailed placement
+# Repair and detailed placement
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
 open_stage $flow_dir/5_stitch.odb
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 # ---------------------------------------------------------------- repair
@@ -14,6 +14,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+
+# Ideal clocks: the setup repair here only shortens wires and drives that
+# placement made long, ahead of the clock tree
+repair_timing -setup -skip_pin_swap
 
 # ---------------------------------------------------------------- legalize
 

@@ -20,7 +20,8 @@ set cell_lefs       [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_cells     {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
-# Setup corner only: hold is judged at sign-off, after the clock tree
+# SS only: hold is judged at sign-off, after the clock tree. The make include
+# passes the libraries that synthesis mapped to, so repairs keep its thresholds.
 set liberty_files   {}
 foreach vt {R L SL} {
     set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
@@ -32,6 +33,10 @@ foreach vt {R L SL} {
 foreach macro $macro_cells {
     lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
 }
+if {[info exists ::env(FLOW_LIBERTY)] && [string trim $::env(FLOW_LIBERTY)] ne ""} {
+    set liberty_files $::env(FLOW_LIBERTY)
+}
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
 set site_name       asap7sc7p5t
 set min_route_layer M2
