@@ -16,9 +16,9 @@ read_def $flow_dir/6_detail.def
 set picture_file [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/layout.png"}]
 file mkdir [file dirname $picture_file]
 
-# Supply straps hide the cells at this size, so only M1 to M4 are drawn
+# Rails and straps hide the cells at this size, so no metal is drawn
 set options {}
-foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
 save_image -width 1200 {*}$options $picture_file

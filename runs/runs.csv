@@ -1,0 +1,4 @@
+run,date,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,cell_area_um2,utilization_placed_pct,utilization_repaired_pct
+place_no_repair,2026-12-21,75a95b6,6_detail,-600.0,-969738.9,-9.3,not run,not run,11848.5,54.53,55.31
+place_resize_in_placer,2026-12-21,9313c1d,6_detail,-90.7,-3182.9,-8.8,not run,not run,12044.7,56.04,56.23
+place_setup_repair,2026-12-21,9313c1d,6_detail,-77.9,-1195.1,-9.3,not run,not run,12002.9,54.53,56.03
