@@ -54,14 +54,13 @@ module decision_egress
   // The walk visits only the 8x8 positions (Z order) where a prediction
   // block of the tree can start, one a cycle, and skips blocks outside the
   // frame.
+  // tree_parity holds until the next SB decides, long after this one retires
   logic       walk_active;
   logic [5:0] walk_position;
-  logic       walk_parity;
   logic       flush_pending;
 
   logic       walking;
   logic [5:0] position;
-  logic       parity;
   logic [3:0] rows;
   logic [3:0] cols;
   logic       found;
@@ -69,10 +68,9 @@ module decision_egress
   logic [6:0] next_position;
 
   assign walking  = walk_active || tree_valid;
-  assign position = walk_active ? walk_position : 6'd0;
-  assign parity   = walk_active ? walk_parity : tree_parity;
-  assign rows     = rows_inside[parity];
-  assign cols     = cols_inside[parity];
+  assign position = walk_position;
+  assign rows     = rows_inside[tree_parity];
+  assign cols     = cols_inside[tree_parity];
 
   always_comb begin
     logic [1:0] j;
@@ -224,10 +222,12 @@ module decision_egress
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_active   <= 1'b0;
+      walk_position <= '0;
       flush_pending <= 1'b0;
       held_valid    <= 1'b0;
     end else begin
       if (advance) begin
+        walk_position <= next_position[5:0];
         walk_active   <= next_position != 7'd64;
         flush_pending <= next_position == 7'd64;
       end
@@ -241,10 +241,6 @@ module decision_egress
   end
 
   always_ff @(posedge clk) begin
-    if (advance)
-      walk_position <= next_position[5:0];
-    if (tree_valid)
-      walk_parity <= tree_parity;
     if (walking && found && advance)
       held_block <= found_block;
   end
@@ -290,19 +286,19 @@ module decision_egress
     mv_t near;
     case (reference)
       REF_LAST: begin
-        newmv   = header[walk_parity].newmv[0];
-        nearest = sb_list[walk_parity].nearest[0];
-        near    = sb_list[walk_parity].near[0];
+        newmv   = header[tree_parity].newmv[0];
+        nearest = sb_list[tree_parity].nearest[0];
+        near    = sb_list[tree_parity].near[0];
       end
       REF_GOLDEN: begin
-        newmv   = header[walk_parity].newmv[1];
-        nearest = sb_list[walk_parity].nearest[1];
-        near    = sb_list[walk_parity].near[1];
+        newmv   = header[tree_parity].newmv[1];
+        nearest = sb_list[tree_parity].nearest[1];
+        near    = sb_list[tree_parity].near[1];
       end
       default: begin
-        newmv   = header[walk_parity].newmv[2];
-        nearest = sb_list[walk_parity].nearest[2];
-        near    = sb_list[walk_parity].near[2];
+        newmv   = header[tree_parity].newmv[2];
+        nearest = sb_list[tree_parity].nearest[2];
+        near    = sb_list[tree_parity].near[2];
       end
     endcase
     case (mode)
@@ -313,7 +309,7 @@ module decision_egress
     endcase
   end
 
-  assign record = {flight_last[3], header[walk_parity].stream,
+  assign record = {flight_last[3], header[tree_parity].stream,
                    flight_block[3].y8, flight_block[3].x8,
                    flight_block[3].size, flight_block[3].partition,
                    reference, mode, mv.row, mv.col, record_cost};

@@ -48,31 +48,25 @@ module variance_check #(
   end
 
   // ------------------------------------------------------------------------
-  // Stage 1: magnitude and threshold differences
+  // Stage 1: magnitude
   // ------------------------------------------------------------------------
 
   logic [MAG_W-1:0]  mag1;
-  logic [DIFF_W-1:0] diff_high1;
-  logic [DIFF_W-1:0] diff_low1;
+  logic [SSE_W-1:0]  sse1;
   logic [TAG_W-1:0]  tag1;
 
   logic [MAG_W-1:0]  sum_abs;
-  logic [SSE_W-1:0]  high_scaled;
-  logic [SSE_W-1:0]  low_scaled;
 
-  assign sum_abs     = in_sum[SUM_W-1] ? MAG_W'(-in_sum) : MAG_W'(in_sum);
-  assign high_scaled = SSE_W'({var_high, LOG2N'(0)});
-  assign low_scaled  = SSE_W'({var_low, LOG2N'(0)});
+  assign sum_abs = in_sum[SUM_W-1] ? MAG_W'(-in_sum) : MAG_W'(in_sum);
 
   logic gclk1;
 
   clock_gate u_gate1 (.clk (clk), .enable (in_valid), .scan_en (scan_en), .gclk (gclk1));
 
   always_ff @(posedge gclk1) begin
-    mag1       <= sum_abs;
-    diff_high1 <= {1'b0, in_sse} - {1'b0, high_scaled};
-    diff_low1  <= {1'b0, in_sse} - {1'b0, low_scaled};
-    tag1       <= in_tag;
+    mag1 <= sum_abs;
+    sse1 <= in_sse;
+    tag1 <= in_tag;
   end
 
   // ------------------------------------------------------------------------
@@ -95,8 +89,7 @@ module variance_check #(
   logic [2*CHUNK-1:0] p11;
   logic [2*CHUNK-1:0] p12;
   logic [2*CHUNK-1:0] p22;
-  logic [DIFF_W-1:0]  diff_high2;
-  logic [DIFF_W-1:0]  diff_low2;
+  logic [SSE_W-1:0]   sse2;
   logic [TAG_W-1:0]   tag2;
 
   logic gclk2;
@@ -110,8 +103,7 @@ module variance_check #(
     p11        <= (2*CHUNK)'(chunk1) * (2*CHUNK)'(chunk1);
     p12        <= (2*CHUNK)'(chunk1) * (2*CHUNK)'(chunk2);
     p22        <= (2*CHUNK)'(chunk2) * (2*CHUNK)'(chunk2);
-    diff_high2 <= diff_high1;
-    diff_low2  <= diff_low1;
+    sse2       <= sse1;
     tag2       <= tag1;
   end
 
@@ -136,8 +128,7 @@ module variance_check #(
   logic [SQ_LO:0]      square_lo3;
   logic [SQ_W-1:SQ_LO] sum_hi3;
   logic [SQ_W-1:SQ_LO] carry_hi3;
-  logic [DIFF_W-1:0]   diff_high3;
-  logic [DIFF_W-1:0]   diff_low3;
+  logic [SSE_W-1:0]    sse3;
   logic [TAG_W-1:0]    tag3;
 
   logic gclk3;
@@ -148,14 +139,21 @@ module variance_check #(
     square_lo3 <= (SQ_LO+1)'(save_sum[SQ_LO-1:0]) + (SQ_LO+1)'(save_carry[SQ_LO-1:0]);
     sum_hi3    <= save_sum[SQ_W-1:SQ_LO];
     carry_hi3  <= save_carry[SQ_W-1:SQ_LO];
-    diff_high3 <= diff_high2;
-    diff_low3  <= diff_low2;
+    sse3       <= sse2;
     tag3       <= tag2;
   end
 
   // ------------------------------------------------------------------------
-  // Stage 4: high half added
+  // Stage 4: high half added, threshold differences
   // ------------------------------------------------------------------------
+
+  // The thresholds come from batch registers that hold for at least 15
+  // cycles after the sums arrive, so they are read here rather than carried.
+  logic [SSE_W-1:0]  high_scaled;
+  logic [SSE_W-1:0]  low_scaled;
+
+  assign high_scaled = SSE_W'({var_high, LOG2N'(0)});
+  assign low_scaled  = SSE_W'({var_low, LOG2N'(0)});
 
   logic [SQ_W-1:0]   square4;
   logic [DIFF_W-1:0] diff_high4;
@@ -169,8 +167,8 @@ module variance_check #(
   always_ff @(posedge gclk4) begin
     square4[SQ_LO-1:0]    <= square_lo3[SQ_LO-1:0];
     square4[SQ_W-1:SQ_LO] <= sum_hi3 + carry_hi3 + (SQ_W-SQ_LO)'(square_lo3[SQ_LO]);
-    diff_high4            <= diff_high3;
-    diff_low4             <= diff_low3;
+    diff_high4            <= {1'b0, sse3} - {1'b0, high_scaled};
+    diff_low4             <= {1'b0, sse3} - {1'b0, low_scaled};
     tag4                  <= tag3;
   end
 
