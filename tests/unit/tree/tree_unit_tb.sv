@@ -78,14 +78,16 @@ module tree_unit_tb;
   // Case 2: one winner per 32x32 -> 64x64 split into four 32x32 none.
   // Case 3: 3 columns of 8x8 inside, a winner per 8x8 -> every inside 8x8.
   // Case 4: as case 0 with a low 64x64 variance threshold -> forced split.
-  localparam int CASES = 5;
+  // Case 5: as case 2 with split forbidden at 64x64 -> vertical, the cheaper
+  //         of horizontal (3315) and vertical (3295).
+  localparam int CASES = 6;
 
-  int case_parity [CASES] = '{0, 1, 0, 1, 0};
-  int case_width  [CASES] = '{3840, 3840, 3840, 88, 3840};
-  int case_height [CASES] = '{2160, 96, 2160, 2160, 2160};
-  int case_sb_row [CASES] = '{0, 1, 3, 5, 2};
-  int case_sb_col [CASES] = '{0, 2, 4, 1, 7};
-  int case_ready  [CASES] = '{100, 100, 50, 40, 100};    // dec_ready percentage
+  int case_parity [CASES] = '{0, 1, 0, 1, 0, 1};
+  int case_width  [CASES] = '{3840, 3840, 3840, 88, 3840, 3840};
+  int case_height [CASES] = '{2160, 96, 2160, 2160, 2160, 2160};
+  int case_sb_row [CASES] = '{0, 1, 3, 5, 2, 6};
+  int case_sb_col [CASES] = '{0, 2, 4, 1, 7, 9};
+  int case_ready  [CASES] = '{100, 100, 50, 40, 100, 70};    // dec_ready percentage
 
   int lr_of [12] = '{7, 10, 20, 30, 40, 50, 60, 70, 80, 90, 100, 110};
 
@@ -131,6 +133,8 @@ module tree_unit_tb;
     end
     if (n == 4)
       c.var_high[2] = 16'd10;
+    if (n == 5)
+      c.var_low[2] = 16'd1;
     return c;
   endfunction
 
@@ -138,7 +142,7 @@ module tree_unit_tb;
     case (n)
       0, 4:    return 5;
       1:       return 3;
-      2:       return k / 16 == 0 ? 2 : k / 16 == 1 ? 7 : k / 16 == 2 ? 9 : 10;
+      2, 5:    return k / 16 == 0 ? 2 : k / 16 == 1 ? 7 : k / 16 == 2 ? 9 : 10;
       default: return k % 12;
     endcase
   endfunction
@@ -207,9 +211,13 @@ module tree_unit_tb;
                                     {inside_blocks[i][4], inside_blocks[i][2], inside_blocks[i][0]},
                                     3, 0, inside_blocks[i] % 12, lr_of[inside_blocks[i] % 12]));
       end
-      default: begin
+      4: begin
         for (int j = 0; j < 4; j++)
           expected.push_back(record(4, j == 3, 4 * (j / 2), 4 * (j % 2), 1, 0, 5, lr_of[5]));
+      end
+      default: begin
+        expected.push_back(record(5, 0, 0, 0, 0, 2, 2, 1600 + lr_of[2]));
+        expected.push_back(record(5, 1, 0, 4, 0, 2, 7, 1600 + lr_of[7]));
       end
     endcase
     expected_count[n] = expected.size() - first_index;
@@ -292,9 +300,13 @@ module tree_unit_tb;
           bottom = '{candidate: 4'(winner(3, {1'b1, i[2], 1'b1, i[1], 1'b1, i[0]}) ), size: 2'd3};
           right  = '{candidate: 4'(winner(3, {i[2], 1'b1, i[1], 1'b1, i[0], 1'b1}) ), size: 2'd3};
         end
-        default: begin
+        4: begin
           bottom = '{candidate: 4'd5, size: 2'd1};
           right  = '{candidate: 4'd5, size: 2'd1};
+        end
+        default: begin
+          bottom = '{candidate: i < 4 ? 4'd2 : 4'd7, size: 2'd0};
+          right  = '{candidate: 4'd7, size: 2'd0};
         end
       endcase
       // entries of 8x8 positions outside the frame are never read
