@@ -24,8 +24,9 @@ module grid_banks
   output logic [3:0]    batch_candidate,
   output logic [3:0]    batch_index,
 
-  output logic          read_valid,
-  output stat8_t [3:0]  read_stat,
+  // both sets, the reader selects by the batch parity
+  output logic               read_valid,
+  output stat8_t [1:0][3:0]  read_stat,
 
   input  bist_op_t      bist_op,
   output logic [7:0]    bist_fail
@@ -92,7 +93,6 @@ module grid_banks
   logic       issue_valid;
   logic       issue_parity;
   logic [7:0] issue_addr;
-  logic       data_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -116,13 +116,12 @@ module grid_banks
       batch_candidate <= issue_addr[7:4];
       batch_index     <= issue_addr[3:0];
     end
-    if (batch_early)
-      data_parity <= batch_parity;
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_read
-    assign read_stat[q] = data_parity ? stat8_t'(bank_rdata[1][q][50:0])
-                                      : stat8_t'(bank_rdata[0][q][50:0]);
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    for (genvar q = 0; q < 4; q++) begin : g_quadrant
+      assign read_stat[s][q] = stat8_t'(bank_rdata[s][q][50:0]);
+    end
   end
 
   // ------------------------------------------------------------------------

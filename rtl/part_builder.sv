@@ -11,8 +11,8 @@ module part_builder
   input  logic                scan_en,
 
   input  logic                in_valid,
-  input  stat8_t [3:0]        in_stat,
-  input  logic [3:0]          in_inside,
+  input  stat8_t [1:0][3:0]   in_stat,      // [set][quadrant]
+  input  logic [1:0][3:0]     in_select,    // set of the batch, 8x8 inside the frame
   input  logic [21:0]         in_lr,
   input  logic [8:0]          in_tag,       // {parity, candidate, 16x16 index}
 
@@ -53,13 +53,14 @@ module part_builder
   logic       last64_4;
 
   // ------------------------------------------------------------------------
-  // Stage 1: outside blocks zeroed, pair sums
+  // Stage 1: set selected and outside blocks zeroed in one AND-OR, pair sums
   // ------------------------------------------------------------------------
 
   stat8_t [3:0] masked;
 
   for (genvar q = 0; q < 4; q++) begin : g_mask
-    assign masked[q] = in_inside[q] ? in_stat[q] : '0;
+    assign masked[q] = (in_stat[0][q] & {$bits(stat8_t){in_select[0][q]}})
+                     | (in_stat[1][q] & {$bits(stat8_t){in_select[1][q]}});
   end
 
   logic [3:0][13:0]    sad8_1;

@@ -37,7 +37,7 @@ module tree_selector
   input  logic [3:0]              batch_candidate,
   input  logic [3:0]              batch_index,
   input  logic                    read_valid,
-  input  stat8_t [3:0]            read_stat,
+  input  stat8_t [1:0][3:0]       read_stat,
 
   input  cfg_t [1:0]              cfg_active,
   input  logic [1:0][11:0][21:0]  lr,
@@ -95,7 +95,7 @@ module tree_selector
   logic [8:0]       early_tag;
   logic [8:0]       batch_tag;
   logic [21:0]      batch_lr;
-  logic [3:0]       batch_inside;
+  logic [1:0][3:0]  batch_select;
   logic [2:0][15:0] batch_var_low;
   logic [2:0][15:0] batch_var_high;
 
@@ -108,9 +108,11 @@ module tree_selector
       for (int c = 1; c < CANDIDATES; c++)
         if (batch_candidate == c[3:0])
           batch_lr <= lr[batch_parity][c];
-      for (int q = 0; q < 4; q++)
-        batch_inside[q] <= 4'({batch_index[3], batch_index[1], q[1]}) < rows_inside[batch_parity]
-                           && 4'({batch_index[2], batch_index[0], q[0]}) < cols_inside[batch_parity];
+      for (int s = 0; s < 2; s++)
+        for (int q = 0; q < 4; q++)
+          batch_select[s][q] <= batch_parity == s[0]
+                                && 4'({batch_index[3], batch_index[1], q[1]}) < rows_inside[batch_parity]
+                                && 4'({batch_index[2], batch_index[0], q[0]}) < cols_inside[batch_parity];
       batch_var_low  <= cfg_active[batch_parity].var_low;
       batch_var_high <= cfg_active[batch_parity].var_high;
     end
@@ -145,7 +147,7 @@ module tree_selector
     .scan_en        (scan_en),
     .in_valid       (read_valid),
     .in_stat        (read_stat),
-    .in_inside      (batch_inside),
+    .in_select      (batch_select),
     .in_lr          (batch_lr),
     .in_tag         (batch_tag),
     .cost8          (cost8),

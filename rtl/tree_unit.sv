@@ -74,8 +74,8 @@ module tree_unit
   logic         batch_parity;
   logic [3:0]   batch_candidate;
   logic [3:0]   batch_index;
-  logic         read_valid;
-  stat8_t [3:0] read_stat;
+  logic             read_valid;
+  stat8_t [1:0][3:0] read_stat;
 
   grid_banks u_grid (
     .clk             (clk),
