@@ -130,6 +130,8 @@ module ardrossan_tb;
   logic        rst_drive;
   logic        mbist_drive;
   logic [15:0] rst_low_history;
+  int          reset_low_cycle;
+  int          release_cycle;
   bit          armed;
   int          early_beats;
 
@@ -427,8 +429,8 @@ module ardrossan_tb;
     logic [143:0] beat;
     logic [31:0]  draw;
     logic         ready;
-    bit           reset_edge;
-    bit           zero_window;
+    bit           reset_after;
+    bit           in_reset;
 
     @(negedge clk);
     cycle++;
@@ -447,20 +449,25 @@ module ardrossan_tb;
       end
     end
 
-    // reset pin and the window in which the block is held in reset: the pin
-    // is registered and then passes RESET_STAGES more stages, so the logic is
-    // reset at the rising edge that ends cycle c when rst_n was low in cycle
-    // c - RESET_DEPTH, and its registers read 0 one cycle later
+    // reset pin and the window in which the block is in reset: the pin is
+    // registered and then passes RESET_STAGES more stages, so the logic's
+    // reset is high in cycle c when rst_n was low in cycle c - RESET_DEPTH,
+    // and its registers hold their reset values one cycle later. Before the
+    // first reset has acted nothing is judged.
+    if (rst_n !== 1'b0 && !rst_drive)
+      reset_low_cycle = cycle;
     rst_n           = rst_drive;
     mbist_en        = mbist_drive;
     rst_low_history = {rst_low_history[14:0], ~rst_drive};
-    reset_edge      = rst_low_history[RESET_DEPTH];
-    zero_window     = rst_low_history[RESET_DEPTH + 1];
-    if (zero_window)
+    reset_after     = rst_low_history[RESET_DEPTH + 1];
+    in_reset        = (armed && rst_low_history[RESET_DEPTH]) || reset_after;
+    if (reset_after)
       armed = 1'b1;
+    if (rst_drive && rst_low_history[1])
+      release_cycle = cycle;
 
     // expected streams follow the reset
-    if (check_switch && zero_window) begin
+    if (check_switch && in_reset) begin
       check_switch     = 1'b0;
       check_slot       = 1;
       cand_index       = 0;
@@ -513,10 +520,10 @@ module ardrossan_tb;
     dec_ready = ready;
 
     // outputs while the block is in reset
-    if (zero_window) begin
+    if (in_reset) begin
       if (in_ready !== 1'b0 || cand_valid !== 1'b0 || dec_valid !== 1'b0)
-        fail($sformatf("cycle %0d: in reset, in_ready=%b cand_valid=%b dec_valid=%b (all must be 0)",
-                       cycle, in_ready, cand_valid, dec_valid));
+        fail($sformatf("cycle %0d: in reset (rst_n low from cycle %0d), in_ready=%b cand_valid=%b dec_valid=%b (all must be 0)",
+                       cycle, reset_low_cycle, in_ready, cand_valid, dec_valid));
     end
     else if (armed) begin
       if ($isunknown({in_ready, cand_valid, dec_valid}))
@@ -537,6 +544,11 @@ module ardrossan_tb;
                        cycle, in_ready, cand_valid, dec_valid));
     end
 
+    // in_ready rises by the fourth cycle after rst_n is first sampled high
+    if (armed && !mbist_drive && release_cycle > 0 && cycle == release_cycle + 4 && in_ready !== 1'b1)
+      fail($sformatf("cycle %0d: in_ready=%b in the fourth cycle after reset (rst_n high from cycle %0d)",
+                     cycle, in_ready, release_cycle));
+
     // MBIST outputs
     if (armed) begin
       if (mbist_mode) begin
@@ -555,9 +567,6 @@ module ardrossan_tb;
     if (in_take) begin
       if (probe_mode)
         fail($sformatf("cycle %0d: ingress beat accepted in MBIST", cycle));
-      if (reset_edge)
-        fail($sformatf("cycle %0d: case %s ingress beat %0d accepted at an edge where the block is in reset",
-                       cycle, case_name[src_slot], src_index));
       if (rst_low_history[0])
         early_beats++;
       note_ingress(ingress_beat(src_slot, src_index));
@@ -565,7 +574,7 @@ module ardrossan_tb;
     end
 
     // first sight of each list packet and record group, for the latencies
-    if (armed && !zero_window) begin
+    if (armed && !in_reset) begin
       if (cand_valid && cand_packet_next < list_packets[check_slot]
           && cand_index == list_start[check_slot][cand_packet_next]) begin
         list_visible[cand_packet_next] = cycle;
@@ -583,8 +592,8 @@ module ardrossan_tb;
         check_dec();
     end
 
-    cand_held = armed && !zero_window && cand_valid && !cand_ready;
-    dec_held  = armed && !zero_window && dec_valid && !dec_ready;
+    cand_held = armed && !in_reset && cand_valid && !cand_ready;
+    dec_held  = armed && !in_reset && dec_valid && !dec_ready;
     cand_last = cand_data;
     dec_last  = dec_data;
 
@@ -622,6 +631,8 @@ module ardrossan_tb;
     rst_drive        = 1'b0;
     mbist_drive      = 1'b0;
     rst_low_history  = '0;
+    reset_low_cycle  = 0;
+    release_cycle    = 0;
     armed            = 1'b0;
     early_beats      = 0;
     src_slot         = 0;
