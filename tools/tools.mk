@@ -82,11 +82,14 @@ cells-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
 # ---------------------------------------------------------------- equivalence
 
 # Each job runs in its own real folder, with its inputs one level below.
-EQ_DIR         ?= $(BUILD)/eqcheck
-PLACED_NETLIST ?= $(BUILD)/flow/5_stitch.v
-EQ_WALL_S      ?= 3600
-EQ_JOB          = $(PYTHON) tools/eqcheck/make_job.py --top $(TOP) --threads $(THREADS) \
-                    --wall $(EQ_WALL_S) --libs "$(LIB_SLOW)" --rtl "$(RTL_FILES)"
+EQ_DIR          ?= $(BUILD)/eqcheck
+PLACED_NETLIST  ?= $(BUILD)/flow/5_stitch.v
+EQ_WALL_S       ?= 3600
+EQ_RESET        ?= $(RESET)=0
+EQ_RESET_CYCLES ?= 8
+EQ_JOB           = $(PYTHON) tools/eqcheck/make_job.py --top $(TOP) --threads $(THREADS) \
+                     --wall $(EQ_WALL_S) --reset $(EQ_RESET) --reset-cycles $(EQ_RESET_CYCLES) \
+                     --libs "$(LIB_SLOW)" --rtl "$(RTL_FILES)"
 
 .PHONY: eqcheck-synth eqcheck-placed
 eqcheck-synth: $(SYNTH_NETLIST) $(LIB_SLOW)

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--libs", required=True, help="Liberty files, separated by blanks")
     parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
+    parser.add_argument("--reset", help="reset input and its active level, as rst_n=0")
+    parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--gatesyn", default="gatesyn")
@@ -80,6 +82,17 @@ def main():
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit(f"make_job.py: reference failed, see {job_dir}/ref.log")
 
+    # An x in the RTL (a read past the end of an array) may take any value in
+    # the netlist, so the reference's x is a don't-care wherever one is found.
+    loose = set()
+    with open(os.path.join(inputs, "ref.findings")) as findings:
+        for line in findings:
+            kind = line.split(maxsplit=1)[0] if line.strip() else ""
+            if kind in ("x", "undriven", "full_case", "parallel_case"):
+                loose.add(kind)
+    if loose:
+        print(f"make_job.py: the reference has {', '.join(sorted(loose))}; golden_x is dont_care")
+
     # candidate
     with open(args.netlist) as source:
         text = source.read()
@@ -103,10 +116,14 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: " + quoted(libs),
         "mode: replace",
-        "golden_x: free",
+        "golden_x: " + ("dont_care" if loose else "free"),
         "coarse_cells: true",
         "clock: ['clk']",
     ]
+    if args.reset:
+        name, level = args.reset.split("=")
+        lines.append(f"reset: {{{name}: {level}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.scan:
         lines.append("constants: {scan_en: 0}")
     if hints:
