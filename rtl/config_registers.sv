@@ -114,8 +114,10 @@ module config_registers
   for (genvar s = 0; s < 2; s++) begin : g_stream
     for (genvar r = 0; r < WORDS; r++) begin : g_word
       localparam int         WIDTH = word_width(r);
+      // The variance test is off after reset: high 0xFFFF, low 0.
       localparam logic [WIDTH-1:0] RESET_VALUE =
-        (r == 0) ? WIDTH'({13'd2160, 13'd3840}) : '0;
+        (r == 0)           ? WIDTH'({13'd2160, 13'd3840}) :
+        (r >= 2 && r <= 4) ? WIDTH'(32'hFFFF_0000)        : '0;
 
       logic             load;
       logic [WIDTH-1:0] data;
