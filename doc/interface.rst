@@ -277,18 +277,21 @@ Candidate egress held off            A list packet waits whole. The list of a su
 =======
 
 ``rst_n`` is registered at its pin and reaches the logic through a register
-pipeline of three stages in all. While the block is in reset ``in_ready``,
-``cand_valid`` and ``dec_valid`` are low, so no port takes or offers a beat. A
-reset in mid-traffic drops every superblock in flight and any beat offered at
-the egresses. The configuration registers return to their reset values. The
-memories keep their contents, so after a reset each stream must start again at
-a frame start.
+pipeline of three stages in all. Call E0 the first rising edge at which
+``rst_n`` is sampled low. The logic is in reset from edge E3, so ``in_ready``,
+``cand_valid`` and ``dec_valid`` are low from E3 on, and stay low while the
+block is in reset: no port takes or offers a beat. Beats taken between E0 and
+E3 are dropped with the rest of the traffic. A reset in mid-traffic drops
+every superblock in flight and any beat offered at the egresses. The
+configuration registers return to their reset values. The memories keep their
+contents, so after a reset each stream must start again at a frame start.
 
-``in_ready`` rises at the latest in the fourth cycle after the first rising
-edge at which ``rst_n`` is sampled high, and a beat offered from the first cycle
-after reset is taken as soon as ``in_ready`` is high. The block is between
-superblocks after reset, so that beat must be a header or a configuration
-beat.
+Call R0 the first rising edge at which ``rst_n`` is sampled high again. The
+logic leaves reset at edge R3, and ``in_ready`` is high from edge R4 on, so a
+beat offered from the first cycle after reset is taken at edge R4 at the
+latest. The block is between superblocks after reset, so that beat must be a
+header or a configuration beat. ``rst_n`` must stay low for at least four
+cycles.
 
 9 Memory self-test
 ==================
