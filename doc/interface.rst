@@ -287,9 +287,8 @@ configuration registers return to their reset values. The memories keep their
 contents, so after a reset each stream must start again at a frame start.
 
 Call R0 the first rising edge at which ``rst_n`` is sampled high again. The
-logic leaves reset at edge R3, and ``in_ready`` is high from edge R4 on, so a
-beat offered from the first cycle after reset is taken at edge R4 at the
-latest. The block is between superblocks after reset, so that beat must be a
+logic leaves reset at edge R3 and ``in_ready`` rises at edge R3, so a beat
+offered from the first cycle after reset is taken at edge R4. The block is between superblocks after reset, so that beat must be a
 header or a configuration beat. ``rst_n`` must stay low for at least four
 cycles.
 
