@@ -7,8 +7,6 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
-# The layout tool runs one script a call and exits with its status
-PNR          ?= $(LAYPNR) -exit
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 FLOW_DIR     ?= build/flow
@@ -20,6 +18,9 @@ export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_LIBERTY PICTURE
 
 STAMP := $(PYTHON) scripts/stamp.py
 LOGS  := $(FLOW_DIR)/logs
+
+# One flow script a call; run.tcl passes its failure on as the exit status
+layout = FLOW_SCRIPT=$(1) $(LAYPNR) flow/run.tcl < /dev/null > $(LOGS)/$(basename $(notdir $(1))).log 2>&1
 
 .PHONY: floorplan pdn scan place stitch detail timing ci-flow check-floorplan \
         check-floorplan-bad check-constraints picture clean-flow FORCE
@@ -39,11 +40,11 @@ timing:    $(FLOW_DIR)/reports/summary.txt
 define stage
 $(FLOW_DIR)/$(1).stamp: $(2) FORCE
 	@mkdir -p $(LOGS)
-	@$(STAMP) $$@ flow/settings.tcl flow/$(1).tcl $(FLOW_SDC) $(2)
+	@$(STAMP) $$@ flow/settings.tcl flow/run.tcl flow/$(1).tcl $(FLOW_SDC) $(2)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	@echo "stage $(1)"
-	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	@$$(call layout,flow/$(1).tcl) \
 	    || { tail -n 30 $(LOGS)/$(1).log; echo "stage $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
@@ -62,14 +63,14 @@ $(FLOW_DIR)/6_detail.def: $(FLOW_DIR)/6_detail.odb ;
 
 $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl
 	@mkdir -p $(LOGS)
-	@$(PNR) flow/report_timing.tcl > $(LOGS)/report_timing.log 2>&1 \
+	@$(call layout,flow/report_timing.tcl) \
 	    || { tail -n 30 $(LOGS)/report_timing.log; exit 1; }
 	@if [ -f scripts/count_cells.py ]; then \
 	    $(PYTHON) scripts/count_cells.py --liberty $(filter %.lib,$(FLOW_LIBERTY)) -- $(FLOW_DIR)/6_detail.v | tee $(FLOW_DIR)/reports/count_cells.txt; fi
 	@cat $@
 
 check-constraints: $(FLOW_DIR)/6_detail.odb
-	@$(PNR) flow/check_constraints.tcl > $(LOGS)/check_constraints.log 2>&1 \
+	@$(call layout,flow/check_constraints.tcl) \
 	    || { grep -E "^(ERROR|FAIL|Warning)" $(LOGS)/check_constraints.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_constraints.log
 

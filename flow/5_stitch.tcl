@@ -181,10 +181,14 @@ odb::dbNet_destroy $tie_net
 
 # ---------------------------------------------------------------- static pin trees
 
-# Loads are split along the longer side of their box until each group fits one
-# buffer, and each level of buffers is then split the same way up to the port
+# Loads are split along the longer side of their box, in proportion to the
+# number of buffers each side needs, until each group fits one buffer, and each level of buffers is then split the same way up to the port.
+# The scan-enable tree is kept from later repairs. The test_mode and mbist_en
+# trees feed the macro collars on paths that the merged mode times, so repair
+# may resize and rebuffer them.
 proc split_loads {loads} {
-    if {[llength $loads] <= $::scan_buffer_fanout} {
+    set groups [expr {([llength $loads] + $::scan_buffer_fanout - 1) / $::scan_buffer_fanout}]
+    if {$groups <= 1} {
         return [list $loads]
     }
     set xs [lmap load $loads {lindex $load 1}]
@@ -192,7 +196,7 @@ proc split_loads {loads} {
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
-    set half [expr {[llength $sorted] / 2}]
+    set half [expr {[llength $sorted] * ($groups / 2) / $groups}]
     return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
 }
 
@@ -232,6 +236,7 @@ proc buffer_tree {port} {
     set master [$::db findMaster $::scan_buffer_cell]
     set level 0
     set buffers 0
+    set created {}
     while {[llength $loads] > $::scan_buffer_fanout} {
         set next {}
         set index 0
@@ -254,12 +259,18 @@ proc buffer_tree {port} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $net
+            lappend created $buffer $buffer_net
             lappend next [list [$buffer findITerm A] $x $y]
             incr index
             incr buffers
         }
         set loads $next
         incr level
+    }
+    if {$port eq $::scan_enable_port} {
+        foreach object $created {
+            $object setDoNotTouch 1
+        }
     }
     puts [format "Tree on %-10s %4d buffers in %d levels, %d loads at the port, %d earlier buffers removed" \
         $port $buffers $level [llength $loads] $removed]

@@ -17,7 +17,7 @@ repair_design
 
 # Ideal clocks: the setup repair here only shortens wires and drives that
 # placement made long, ahead of the clock tree
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 
 # ---------------------------------------------------------------- legalize
 

@@ -100,6 +100,21 @@ foreach inst [$block getInsts] {
 }
 set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $blocked}]
 
+# ---------------------------------------------------------------- congestion
+
+# A trial global route shows whether the channel mouths crowd; the report file
+# is written only where edges overflow
+set congestion_file $report_dir/congestion.rpt
+file delete $congestion_file
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+global_route -allow_congestion -congestion_report_file $congestion_file
+set congestion_lines 0
+if {[file exists $congestion_file]} {
+    set handle [open $congestion_file]
+    set congestion_lines [llength [lsearch -all -inline -not [split [read $handle] \n] {}]]
+    close $handle
+}
+
 set summary [open $report_dir/summary.txt w]
 foreach {key value} [list \
         wns_ps                  $wns \
@@ -112,7 +127,8 @@ foreach {key value} [list \
         cells                   $cells \
         slvt_pct                [format %.2f [expr {100.0 * $slvt / max(1, $cells)}]] \
         cell_area_um2           [format %.1f $cell_area] \
-        utilization_pct         [format %.2f [expr {100 * $cell_area / $free}]]] {
+        utilization_pct         [format %.2f [expr {100 * $cell_area / $free}]] \
+        congestion_report_lines $congestion_lines] {
     puts $summary [format "%-24s %s" $key $value]
     puts [format "%-24s %s" $key $value]
 }

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Run place_resize_in_placer: repair during placement
-=================================================
+===================================================
 
 1 Setup
 =======
