@@ -2,3 +2,6 @@ run,date,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,cell_area
 place_no_repair,2026-12-21,75a95b6,6_detail,-600.0,-969738.9,-9.3,not run,not run,11848.5,54.53,55.31
 place_resize_in_placer,2026-12-21,9313c1d,6_detail,-90.7,-3182.9,-8.8,not run,not run,12044.7,56.04,56.23
 place_setup_repair,2026-12-21,9313c1d,6_detail,-77.9,-1195.1,-9.3,not run,not run,12002.9,54.53,56.03
+place_frozen_static_trees,2026-12-21,8c16c31 (trial change),6_detail,-81.0,-44504.2,-9.3,not run,not run,12086.2,54.53,56.42
+place_split_tree_no_pin_swap,2026-12-21,27bbc6d (trial change),6_detail,-110.9,-7504.7,-9.3,not run,not run,11961.0,54.30,55.84
+place_split_tree,2026-12-21,27bbc6d,6_detail,-69.9,-4843.5,-9.3,0,not run,11952.3,54.30,55.79
