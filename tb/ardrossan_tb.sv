@@ -5,6 +5,10 @@
 
 module ardrossan_tb;
 
+  // the clock's half period needs a precision below 1 ns in every simulator
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ardrossan_pkg::*;
 
   // ==========================================================================
@@ -172,6 +176,9 @@ module ardrossan_tb;
   // previous cycle, for the hold rule
   bit          cand_held;
   bit          dec_held;
+  int          in_wait_cycles;
+  int          cand_wait_cycles;
+  int          dec_wait_cycles;
   logic [63:0] cand_last;
   logic [63:0] dec_last;
 
@@ -594,6 +601,12 @@ module ardrossan_tb;
 
     cand_held = armed && !in_reset && cand_valid && !cand_ready;
     dec_held  = armed && !in_reset && dec_valid && !dec_ready;
+    if (armed && in_valid && !in_ready)
+      in_wait_cycles++;
+    if (cand_held)
+      cand_wait_cycles++;
+    if (dec_held)
+      dec_wait_cycles++;
     cand_last = cand_data;
     dec_last  = dec_data;
 
@@ -661,6 +674,9 @@ module ardrossan_tb;
     ready_state[1]   = 1'b0;
     cand_held        = 1'b0;
     dec_held         = 1'b0;
+    in_wait_cycles   = 0;
+    cand_wait_cycles = 0;
+    dec_wait_cycles  = 0;
     cand_last        = '0;
     dec_last         = '0;
     mbist_mode       = 1'b0;
@@ -704,6 +720,8 @@ module ardrossan_tb;
   endtask
 
   task automatic pass();
+    $display("cycles with a beat waiting: ingress %0d, candidate egress %0d, decision egress %0d",
+             in_wait_cycles, cand_wait_cycles, dec_wait_cycles);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
