@@ -19,7 +19,8 @@ from collections import Counter
 CELL_NAME = re.compile(r"^([A-Za-z0-9]+?)(x\w+)?_ASAP7_75t_(R|L|SL)$")
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "FILLERxp5")
-BUFFERS = ("BUF", "INV", "HB")
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV",)
 TIES = ("TIEHI", "TIELO")
 REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 CLOCK_GATES = ("ICG",)
@@ -62,6 +63,8 @@ def kind_of(base):
         return "register"
     if base.startswith(BUFFERS):
         return "buffer"
+    if base.startswith(INVERTERS):
+        return "inverter"
     return "logic"
 
 
@@ -121,7 +124,7 @@ def main():
 
     # counts
     vts = ["RVT", "LVT", "SLVT"]
-    kinds = ["register", "clock gate", "logic", "buffer", "tie"]
+    kinds = ["register", "clock gate", "logic", "inverter", "buffer", "tie"]
     print(f"{'kind':<12}" + "".join(f"{vt:>9}" for vt in vts) + f"{'total':>9}")
     for kind in kinds:
         row = [by_kind_vt[kind, vt] for vt in vts]
@@ -130,7 +133,7 @@ def main():
     print()
     logic_cells = standard - by_kind["buffer"] - by_kind["tie"]
     print(f"standard cells       {standard}")
-    print(f"logic cells          {logic_cells}   (buffers, inverters and ties aside)")
+    print(f"logic cells          {logic_cells}   (buffers and ties aside)")
     print(f"macros               {sum(macros.values())}   " + " ".join(f"{n} x{c}" for n, c in sorted(macros.items())))
     if by_kind["physical"]:
         print(f"physical cells       {by_kind['physical']}   (taps and fill, not counted)")
