@@ -9,11 +9,9 @@ set_thread_count $thread_count
 load_libraries
 read_verilog $netlist_file
 link_design $design_name
-read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set tech  [ord::get_db_tech]
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {

@@ -18,8 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
 
-# M6 runs parallel to the rails, so M5 straps cross the whole core to join
-# them; over the macros the same straps land on the M4 supply pins.
+# M6 runs parallel to the rails, so M5 straps cross the whole core to join them
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -36,9 +35,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # ---------------------------------------------------------------- macro grid
 
+# Denser M5 straps over each macro land on its M4 supply pins and replace the
+# core straps there, so that the narrow 256x32 macros get more than one each
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
     -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

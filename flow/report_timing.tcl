@@ -28,8 +28,12 @@ set hold [sta::format_time [sta::worst_slack_cmd min] 1]
 
 # ---------------------------------------------------------------- macro pins
 
-# Each signal pin of each macro with the worst setup slack through it: inputs
-# are the ends of paths into the macro, outputs the starts of paths out of it
+# The macro target holds for functional paths, so the SDC is read again in its
+# func mode, which adds the case analysis of the static test pins to the
+# merged mode timed above. Each signal pin of each macro then gets the worst
+# setup slack through it: inputs end paths into the macro, outputs start them.
+set ::env(SDC_MODE) func
+read_sdc $sdc_file
 set target $macro_slack_target_ps
 set macro_file [open $report_dir/macro_slack.rpt w]
 puts $macro_file [format "%-48s %-12s %-4s %10s" macro pin dir slack]
@@ -120,8 +124,8 @@ foreach {key value} [list \
         wns_ps                  $wns \
         tns_ps                  $tns \
         hold_ss_ideal_ps        $hold \
-        macro_in_worst_ps       [format %.1f $macro_worst_in] \
-        macro_out_worst_ps      [format %.1f $macro_worst_out] \
+        macro_in_worst_func_ps  [format %.1f $macro_worst_in] \
+        macro_out_worst_func_ps [format %.1f $macro_worst_out] \
         macro_pins              $macro_pins \
         macro_pins_below_target $below_target \
         cells                   $cells \
