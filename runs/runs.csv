@@ -5,3 +5,4 @@ place_setup_repair,2026-12-21,9313c1d,6_detail,-77.9,-1195.1,-9.3,not run,not ru
 place_frozen_static_trees,2026-12-21,8c16c31 (trial change),6_detail,-81.0,-44504.2,-9.3,not run,not run,12086.2,54.53,56.42
 place_split_tree_no_pin_swap,2026-12-21,27bbc6d (trial change),6_detail,-110.9,-7504.7,-9.3,not run,not run,11961.0,54.30,55.84
 place_split_tree,2026-12-21,27bbc6d,6_detail,-69.9,-4843.5,-9.3,0,not run,11952.3,54.30,55.79
+place_macro_straps,2026-12-21,644eac7,6_detail,-76.2,-7584.2,-9.3,0,not run,11954.4,54.30,55.80
