@@ -82,7 +82,7 @@ cells-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
 # ---------------------------------------------------------------- equivalence
 
 # Each job runs in its own real folder, with its inputs one level below.
-EQ_DIR          ?= $(BUILD)/eqcheck
+EQ_DIR          ?= $(BUILD)/equiv
 PLACED_NETLIST  ?= $(BUILD)/flow/5_stitch.v
 EQ_WALL_S       ?= 3600
 EQ_RESET        ?= $(RESET)=0
@@ -91,13 +91,13 @@ EQ_JOB           = $(PYTHON) tools/eqcheck/make_job.py --top $(TOP) --threads $(
                      --wall $(EQ_WALL_S) --reset $(EQ_RESET) --reset-cycles $(EQ_RESET_CYCLES) \
                      --libs "$(LIB_SLOW)" --rtl "$(RTL_FILES)"
 
-.PHONY: eqcheck-synth eqcheck-placed
-eqcheck-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
+.PHONY: equiv-synth equiv-placed
+equiv-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
 	$(EQ_JOB) --stages $(SYNTH_DIR)/stages $(SYNTH_NETLIST) $(EQ_DIR)/synth
 	cd "$$(realpath $(EQ_DIR)/synth)" && $(EQCHECK) --config job.yaml
 
 # The placed netlist carries the stitched chains: scan_en is held at 0 and the
 # scan outputs are compared in no netlist.
-eqcheck-placed: $(PLACED_NETLIST) $(LIB_SLOW)
+equiv-placed: $(PLACED_NETLIST) $(LIB_SLOW)
 	$(EQ_JOB) --scan --stages $(SYNTH_DIR)/stages $(PLACED_NETLIST) $(EQ_DIR)/placed
 	cd "$$(realpath $(EQ_DIR)/placed)" && $(EQCHECK) --config job.yaml
