@@ -21,4 +21,6 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 1200 {*}$options $picture_file
+
+# Narrower pictures leave out the standard cells
+save_image -width 1100 {*}$options $picture_file
