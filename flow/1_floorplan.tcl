@@ -442,7 +442,8 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
         -location [list [expr {$slice_x0 + 0.7 * $slice_dx}] 0] -force_to_die_boundary
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* \
+    -min_distance $pin_min_distance
 
 # ---------------------------------------------------------------- utilization and checkpoint
 

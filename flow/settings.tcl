@@ -111,6 +111,9 @@ set scan_swap_map {
 
 set pin_layer_horizontal    M4
 set pin_layer_vertical      M5
+
+# Spreads the 212 west pins over most of the edge instead of a 20 um bundle
+set pin_min_distance        0.5
 set west_pins       {in_* cand_*}
 set east_pins       {dec_*}
 set south_pins      {clk rst_n scan_en test_mode mbist_en mbist_done mbist_fail*}
