@@ -6,3 +6,4 @@ place_frozen_static_trees,2026-12-21,8c16c31 (trial change),6_detail,-81.0,-4450
 place_split_tree_no_pin_swap,2026-12-21,27bbc6d (trial change),6_detail,-110.9,-7504.7,-9.3,not run,not run,11961.0,54.30,55.84
 place_split_tree,2026-12-21,27bbc6d,6_detail,-69.9,-4843.5,-9.3,0,not run,11952.3,54.30,55.79
 place_macro_straps,2026-12-21,644eac7,6_detail,-76.2,-7584.2,-9.3,0,not run,11954.4,54.30,55.80
+place_spread_pins,2026-12-21,623fc5f,6_detail,-66.8,-3517.6,-8.9,0,not run,11951.6,54.30,55.79
