@@ -19,12 +19,14 @@ proc center {inst} {
 
 # ---------------------------------------------------------------- clock of each flop
 
-# Each flop must trace back to the clk port through clock gates and buffers
+# Each flop must trace back to the clk port through clock gates, buffers and
+# an even number of inverters, so that every chain shifts on one edge of clk
 proc clock_root {iterm} {
     set net [$iterm getNet]
+    set inverted 0
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [expr {$inverted ? "inverted [$bterm getName]" : [$bterm getName]}]
         }
         set driver "NULL"
         foreach iterm [$net getITerms] {
@@ -39,8 +41,11 @@ proc clock_root {iterm} {
         set master [[$driver_inst getMaster] getName]
         if {[regexp {^ICG} $master]} {
             set net [[$driver_inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+        } elseif {[regexp {^BUF} $master]} {
             set net [[$driver_inst findITerm A] getNet]
+        } elseif {[regexp {^(CKINV|INV)} $master]} {
+            set net [[$driver_inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
         } else {
             return "[$driver_inst getName] ($master)"
         }
@@ -118,36 +123,27 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
         set previous [output_net [$inst findITerm QN] "scan_link_[$inst getId]"]
     }
 
-    # The scan output is tied low in the netlist until its chain ends on it
+    # The scan output is tied low in the netlist until its chain ends on it; a
+    # tie cell left driving nothing goes with its net
     set out_bterm [$block findBTerm "scan_out\[$i\]"]
-    set out_net [$out_bterm getNet]
-    if {$out_net ne "NULL"} {
-        foreach iterm [$out_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set tie [$iterm getInst]
-                $iterm disconnect
-                if {[regexp {^TIE} [[$tie getMaster] getName]]} {
-                    set used 0
-                    foreach tie_iterm [$tie getITerms] {
-                        if {[$tie_iterm isOutputSignal] && [$tie_iterm getNet] ne "NULL"} {
-                            set used 1
-                        }
-                    }
-                    if {!$used} {
-                        odb::dbInst_destroy $tie
-                    }
-                }
+    set old_net [$out_bterm getNet]
+    if {$old_net ne "NULL"} {
+        $out_bterm disconnect
+        set iterms [$old_net getITerms]
+        if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
+            set tie [[lindex $iterms 0] getInst]
+            if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old_net
             }
         }
-        if {[llength [$out_net getITerms]] > 0 || [llength [$out_net getBTerms]] > 1} {
-            $out_bterm disconnect
-            set out_net "NULL"
-        }
     }
-    if {$out_net eq "NULL"} {
-        set out_net [odb::dbNet_create $block "scan_out_$i"]
-        $out_bterm connect $out_net
+    set out_name "scan_out\[$i\]"
+    if {[$block findNet $out_name] ne "NULL"} {
+        set out_name "scan_out_$i"
     }
+    set out_net [odb::dbNet_create $block $out_name]
+    $out_bterm connect $out_net
     set last_qn [[lindex $chain end] findITerm QN]
     set last_net [$last_qn getNet]
     if {[llength [$last_net getITerms]] == 1 && [string match scan_link_* [$last_net getName]]} {
@@ -182,8 +178,8 @@ odb::dbNet_destroy $tie_net
 # ---------------------------------------------------------------- static pin trees
 
 # Loads are split along the longer side of their box, in proportion to the
-# number of buffers each side needs, until each group fits one buffer, and each level of buffers is then split the same way up to the port.
-# The scan-enable tree is kept from later repairs. The test_mode and mbist_en
+# number of buffers each side needs, until each group fits one buffer; each
+# level of buffers is then split the same way up to the port. The scan-enable tree is kept from later repairs. The test_mode and mbist_en
 # trees feed the macro collars on paths that the merged mode times, so repair
 # may resize and rebuffer them.
 proc split_loads {loads} {
