@@ -82,6 +82,7 @@ check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt
 
 # The bad case must be caught: the check's failure is this target's success
 check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	        --settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
 	    cat $(FLOW_DIR)/floorplan_bad.log; echo "bad floorplan passed the check"; exit 1; \
