@@ -61,7 +61,7 @@ $(FLOW_DIR)/6_detail.def: $(FLOW_DIR)/6_detail.odb ;
 
 # ---------------------------------------------------------------- reports
 
-$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl
+$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl flow/settings.tcl $(FLOW_SDC)
 	@mkdir -p $(LOGS)
 	@$(call layout,flow/report_timing.tcl) \
 	    || { tail -n 30 $(LOGS)/report_timing.log; exit 1; }
@@ -87,7 +87,8 @@ check-floorplan-bad:
 	        --settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
 	    cat $(FLOW_DIR)/floorplan_bad.log; echo "bad floorplan passed the check"; exit 1; \
 	fi
-	@grep -E "FAIL" $(FLOW_DIR)/floorplan_bad.log
+	@grep -E "^ *FAIL" $(FLOW_DIR)/floorplan_bad.log
+	@grep -q "FLOORPLAN CHECK FAILED" $(FLOW_DIR)/floorplan_bad.log
 	@echo "bad floorplan rejected as expected"
 
 ci-flow: check-constraints check-floorplan check-floorplan-bad
