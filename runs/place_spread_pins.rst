@@ -27,6 +27,6 @@ TNS (ps)                 -7,584.2            -3,517.6
 Utilization, placed (%)  54.30               54.30
 =======================  ==================  =================
 
-The worst paths stayed inside the tree selector, so the gain came from the
-paths of the port registers and the logic next to them. The result rests on
-one placement seed.
+The worst paths stayed inside the tree selector. Both runs used one
+placement seed, so part of the difference may be the spread between seeds,
+which was not measured.
