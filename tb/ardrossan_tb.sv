@@ -169,7 +169,7 @@ module ardrossan_tb;
   bit          quiet_ports;
 
   // egress ready generators
-  int          ready_mode;
+  int          ready_mode  [2];
   int          ready_run   [2];
   bit          ready_state [2];
 
@@ -361,10 +361,10 @@ module ardrossan_tb;
   // edge is known here, from stable outputs and the values just driven.
   task automatic next_ready(input int which, output logic value);
     logic [31:0] draw;
-    if (ready_mode == READY_ALWAYS) begin
+    if (ready_mode[which] == READY_ALWAYS) begin
       value = 1'b1;
     end
-    else if (ready_mode == READY_NONE) begin
+    else if (ready_mode[which] == READY_NONE) begin
       value = 1'b0;
     end
     else begin
@@ -457,17 +457,17 @@ module ardrossan_tb;
     end
 
     // reset pin and the window in which the block is in reset: the pin is
-    // registered and then passes RESET_STAGES more stages, so the logic's
-    // reset is high in cycle c when rst_n was low in cycle c - RESET_DEPTH,
-    // and its registers hold their reset values one cycle later. Before the
-    // first reset has acted nothing is judged.
+    // registered and then passes RESET_STAGES more stages, so a low rst_n in
+    // cycle c resets the logic at the edge that ends cycle c + RESET_DEPTH,
+    // and the ports are quiet from the cycle after. Before the first reset
+    // has acted nothing is judged.
     if (rst_n !== 1'b0 && !rst_drive)
       reset_low_cycle = cycle;
     rst_n           = rst_drive;
     mbist_en        = mbist_drive;
     rst_low_history = {rst_low_history[14:0], ~rst_drive};
     reset_after     = rst_low_history[RESET_DEPTH + 1];
-    in_reset        = (armed && rst_low_history[RESET_DEPTH]) || reset_after;
+    in_reset        = reset_after;
     if (reset_after)
       armed = 1'b1;
     if (rst_drive && rst_low_history[1])
@@ -574,6 +574,8 @@ module ardrossan_tb;
     if (in_take) begin
       if (probe_mode)
         fail($sformatf("cycle %0d: ingress beat accepted in MBIST", cycle));
+      // A beat taken while rst_n is low but before the reset reaches the
+      // logic is dropped with the traffic in flight: counted, not failed.
       if (rst_low_history[0])
         early_beats++;
       note_ingress(ingress_beat(src_slot, src_index));
@@ -667,7 +669,8 @@ module ardrossan_tb;
     cand_packet_next = 0;
     dec_group_next   = 0;
     quiet_ports      = 1'b0;
-    ready_mode       = READY_ALWAYS;
+    ready_mode[0]    = READY_ALWAYS;
+    ready_mode[1]    = READY_ALWAYS;
     ready_run[0]     = 0;
     ready_run[1]     = 0;
     ready_state[0]   = 1'b0;
@@ -713,8 +716,13 @@ module ardrossan_tb;
            && dec_index >= dec_count[slot];
   endfunction
 
+  task automatic set_ready(input int mode);
+    ready_mode[0] = mode;
+    ready_mode[1] = mode;
+  endtask
+
   task automatic drain();
-    ready_mode = READY_ALWAYS;
+    set_ready(READY_ALWAYS);
     repeat (DRAIN_CYCLES)
       tick();
   endtask
@@ -796,7 +804,7 @@ module ardrossan_tb;
     load_case(0, name);
     cycle_limit = 20000 + beat_count[0] * (stalls ? 8 : 2);
     if (stalls) begin
-      ready_mode = READY_RANDOM;
+      set_ready(READY_RANDOM);
       src_gaps   = 1'b1;
     end
 
@@ -810,10 +818,14 @@ module ardrossan_tb;
   endtask
 
   // Reset in mid-traffic: the workload runs until the first record of its
-  // second superblock shows, both egresses then hold off for two cycles so
-  // that beats wait at the ports, and rst_n falls for MID_RESET cycles with
-  // every other input still moving. The reset case starts as rst_n rises.
+  // second superblock shows. The decision egress then holds off, so that
+  // records wait there, until the next list packet shows too; the candidate
+  // egress then also holds off for two cycles, and rst_n falls for MID_RESET
+  // cycles with every other input still moving. The reset case starts in the
+  // first cycle after rst_n rises.
   task automatic run_reset();
+    int wait_start;
+
     load_case(0, "workload");
     load_case(1, "reset");
     cycle_limit = 30000 + (beat_count[0] + beat_count[1]) * 2;
@@ -824,25 +836,29 @@ module ardrossan_tb;
         fail("the workload ended before its second superblock's first record: no reset point");
       tick();
     end
-    $display("cycle %0d: workload at ingress beat %0d, candidate beat %0d, record %0d; rst_n falls",
-             cycle, src_index, cand_index, dec_index);
 
-    ready_mode = READY_NONE;
+    ready_mode[1] = READY_NONE;
+    wait_start    = cycle;
+    while (cand_packet_next < 3 && cycle - wait_start < 100)
+      tick();
+    ready_mode[0] = READY_NONE;
     repeat (2)
       tick();
+    $display("cycle %0d: workload at ingress beat %0d, candidate beat %0d (valid %b), record %0d (valid %b); rst_n falls",
+             cycle, src_index, cand_index, cand_valid, dec_index, dec_valid);
 
-    ready_mode   = READY_RANDOM;
+    set_ready(READY_RANDOM);
     rst_drive    = 1'b0;
     check_switch = 1'b1;
     repeat (MID_RESET)
       tick();
 
-    ready_mode = READY_ALWAYS;
+    set_ready(READY_ALWAYS);
     rst_drive  = 1'b1;
     src_switch = 1'b1;
     while (!slot_done(1))
       tick();
-    $display("%0d ingress beats were accepted while rst_n was low, before the reset reached the logic", early_beats);
+    $display("%0d ingress beats were taken while rst_n was low, up to the edge that reset the logic", early_beats);
     drain();
     pass();
   endtask
