@@ -6,7 +6,7 @@
 package ardrossan_pkg;
 
   // ------------------------------------------------------------------ sizing
-  localparam int LANES        = 16;
+  localparam int LANES        = 8;
   localparam int RESET_STAGES = 2;
 
   // ------------------------------------------------------------------ schedule

@@ -33,7 +33,9 @@ Worst setup slack, ideal clocks (ps)   -398          -726
 =====================================  ============  ============
 
 By the rule, LANES = 8 is nearer 50,000 in both counts (10,956 against
-12,492 standard cells above it). The package still holds 16. The difference
+12,492 standard cells above it), so the package was set to LANES = 8 after
+this run. At 8 lanes the testbench's workload run measured 6,658 cycles a
+superblock against the target of 6,728 (``13 x 4,096 / 8 + 72``). The difference
 is small because the pixel lanes hold about 600 of the 18,000 registers at
 either count. Most registers sit in the tree selector (4,496), the MV list
 builder (3,232), the shadow and active configuration sets (1,628 each) and the

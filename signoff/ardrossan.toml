@@ -17,22 +17,18 @@ def   = "build/flow/7_detail.def"
 [[mode]]
 name = "func"
 sdc  = ["constraints/ardrossan.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/ardrossan.sdc"]
-vars = { MODE = "mbist" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/ardrossan.sdc"]
-vars = { MODE = "capture" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ardrossan.sdc"]
-vars = { MODE = "shift" }
 
 # ---------------------------------------------------------------- macros
 
