@@ -141,7 +141,7 @@ set m6_m7_cut_pitch     {0.34 0.08}
 # ---------------------------------------------------------------- 4 global placement
 
 set place_density       0.62
-set place_seed          1
+set place_seed          [expr {[info exists ::env(FLOW_SEED)] ? $::env(FLOW_SEED) : 1}]
 
 # ---------------------------------------------------------------- 5 scan stitch
 
