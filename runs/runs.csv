@@ -7,3 +7,7 @@ place_split_tree_no_pin_swap,2026-12-21,27bbc6d (trial change),6_detail,-110.9,-
 place_split_tree,2026-12-21,27bbc6d,6_detail,-69.9,-4843.5,-9.3,0,not run,11952.3,54.30,55.79
 place_macro_straps,2026-12-21,644eac7,6_detail,-76.2,-7584.2,-9.3,0,not run,11954.4,54.30,55.80
 place_spread_pins,2026-12-21,623fc5f,6_detail,-66.8,-3517.6,-8.9,0,not run,11951.6,54.30,55.79
+place_seed1,2026-12-21,b38dd09,6_detail,-78.8,-3966.4,-8.4,0,not run,11820.0,54.25,55.56
+place_seed2,2026-12-21,87cafd6,6_detail,-59.3,-16201.1,-8.8,0,not run,11825.0,54.25,55.58
+place_seed3,2026-12-21,87cafd6,6_detail,-86.2,-5279.6,-6.7,0,not run,11815.8,54.25,55.54
+place_seed4,2026-12-21,87cafd6,6_detail,-75.2,-5201.4,-9.4,0,not run,11820.3,54.25,55.56
