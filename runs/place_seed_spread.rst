@@ -37,5 +37,4 @@ the macro-pin slack in func mode are, since they move far less.
 Seed 1 stays. Flow changes judged on timing before the clock tree are to be
 compared over several seeds. In every run the worst paths lay in the tree
 selector (``slot_index`` to ``square_part_cost``, the part builder and the
-variance check), which is a matter of the RTL's pipelining rather than of
-placement.
+variance check), which points at the pipelining of that unit.
