@@ -15,8 +15,8 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 
-# Ideal clocks: the setup repair here only shortens wires and drives that
-# placement made long, ahead of the clock tree
+# With ideal clocks this repair mends the wire and drive delays that placement
+# added; the clock tree and its own repair come later
 repair_timing -setup
 
 # ---------------------------------------------------------------- legalize
