@@ -29,6 +29,13 @@ proc master_area {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+# Each figure of the plan goes to the log and to the floorplan report
+set report_lines {}
+proc note {line} {
+    puts $line
+    lappend ::report_lines $line
+}
+
 # ---------------------------------------------------------------- cell area after scan swap
 
 proc scan_master {master} {
@@ -55,7 +62,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [master_area $scan]}]
 }
-puts [format "Cell area after scan swap: %.1f um2 (%d flops swapped)" $cell_area $flop_count]
+note [format "Cell area after scan swap: %.1f um2 (%d flops swapped)" $cell_area $flop_count]
 
 # ---------------------------------------------------------------- macros by wrapper instance
 
@@ -140,7 +147,7 @@ foreach inst $macro_insts {
         error "macro [$inst getName] has no place in the plan"
     }
 }
-puts [format "Macros: %d, area with %.1f um halos %.1f um2" [llength $planned_macros] $macro_halo $macro_halo_area]
+note [format "Macros: %d, area with %.1f um halos %.1f um2" [llength $planned_macros] $macro_halo $macro_halo_area]
 
 # ---------------------------------------------------------------- tap count of a plan
 
@@ -237,9 +244,9 @@ proc plan_floorplan {cell_total} {
     set columns_width [expr {$columns_width + 2 * [llength $::pair_plans] * $::macro_x_grid}]
     set channels_total [expr [join $channel_widths +]]
     set spare [expr {$core_width - $columns_width - $channels_total}]
+    set scale 1.0
     if {$spare < 2 * $::min_strip_width} {
         set scale [expr {max(0.0, ($core_width - $columns_width - 2 * $::min_strip_width) / $channels_total)}]
-        puts [format "WARNING: channels need %.1f um, %.1f um left; scaled by %.2f" $channels_total [expr {$core_width - $columns_width - 2 * $::min_strip_width}] $scale]
         set scaled {}
         foreach width $channel_widths {
             lappend scaled [expr {$width * $scale}]
@@ -294,7 +301,7 @@ proc plan_floorplan {cell_total} {
     }
     return [dict create core [list $core_x0 $core_y0 $core_x1 $core_y1] \
         placements $placements channels $channel_widths west_strip $west_strip \
-        east_strip [expr {$core_x1 - $x}] taps $taps]
+        east_strip [expr {$core_x1 - $x}] taps $taps channel_scale $scale]
 }
 
 proc port_names {patterns} {
@@ -326,10 +333,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 set die_x1 [expr {$core_x1 + $core_margin_x}]
 set die_y1 [expr {$core_y1 + $core_margin_y}]
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um at (%.3f %.3f)" \
+note [format "Die %.3f x %.3f um, core %.3f x %.3f um at (%.3f %.3f)" \
     $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
-puts [format "West strip %.2f um, channels %s um, east strip %.2f um" [dict get $plan west_strip] \
+note [format "West strip %.2f um, channels %s um, east strip %.2f um" [dict get $plan west_strip] \
     [lmap width [dict get $plan channels] {format %.2f $width}] [dict get $plan east_strip]]
+if {[dict get $plan channel_scale] < 1.0} {
+    note [format "WARNING: the channels did not fit and were narrowed to %.0f %% of their need" \
+        [expr {100 * [dict get $plan channel_scale]}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
@@ -342,7 +353,7 @@ foreach placement [dict get $plan placements] {
     $inst setOrient $orient
     $inst setLocation [expr {round($macro_x * $dbu)}] [expr {round($macro_y * $dbu)}]
     $inst setPlacementStatus FIRM
-    puts [format "Macro %-45s %-16s %s at (%8.3f %8.3f)" [$inst getName] [[$inst getMaster] getName] $orient $macro_x $macro_y]
+    note [format "Macro %-45s %-16s %s at (%8.3f %8.3f)" [$inst getName] [[$inst getMaster] getName] $orient $macro_x $macro_y]
 }
 
 # Illegal placements stop the flow here
@@ -386,7 +397,7 @@ foreach row [$block getRows] {
         incr tap_index
     }
 }
-puts [format "Taps placed: %d (planned %d)" $tap_index [dict get $plan taps]]
+note [format "Taps placed: %d (planned %d)" $tap_index [dict get $plan taps]]
 
 # ---------------------------------------------------------------- pins
 
@@ -463,7 +474,12 @@ proc utilization {} {
     return [list $cells [expr {$core_area - $blocked}] [expr {$cells / ($core_area - $blocked)}]]
 }
 lassign [utilization] cells free util
-puts [format "Utilization after scan swap with taps: %.1f / %.1f um2 = %.2f %%" $cells $free [expr {100 * $util}]]
+note [format "Utilization after scan swap with taps: %.1f / %.1f um2 = %.2f %%" $cells $free [expr {100 * $util}]]
+
+file mkdir $flow_dir/reports
+set report [open $flow_dir/reports/floorplan.rpt w]
+puts $report [join $report_lines \n]
+close $report
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def
