@@ -802,7 +802,7 @@ module ardrossan_tb;
 
   task automatic run_replay(input string name, input bit stalls, input bit figures);
     load_case(0, name);
-    cycle_limit = 20000 + beat_count[0] * (stalls ? 8 : 2);
+    cycle_limit = 20000 + beat_count[0] * (32 / LANES) * (stalls ? 4 : 1);
     if (stalls) begin
       set_ready(READY_RANDOM);
       src_gaps   = 1'b1;
@@ -828,7 +828,7 @@ module ardrossan_tb;
 
     load_case(0, "workload");
     load_case(1, "reset");
-    cycle_limit = 30000 + (beat_count[0] + beat_count[1]) * 2;
+    cycle_limit = 30000 + (beat_count[0] + beat_count[1]) * (32 / LANES);
 
     start_reset();
     while (dec_group_next < 2) begin
