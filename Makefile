@@ -19,8 +19,10 @@ export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_LIBERTY PICTURE
 STAMP := $(PYTHON) scripts/stamp.py
 LOGS  := $(FLOW_DIR)/logs
 
-# One flow script a call; run.tcl passes its failure on as the exit status
-layout = FLOW_SCRIPT=$(1) $(LAYPNR) flow/run.tcl < /dev/null > $(LOGS)/$(basename $(notdir $(1))).log 2>&1
+# One flow script a call through PNR, the layout tool's command from the make
+# include; run.tcl passes a script's failure on as the exit status
+layout = { test -n "$(strip $(PNR))" || { echo "no PNR command in $(TOOLS_MK)"; exit 1; }; } \
+    && FLOW_SCRIPT=$(1) $(PNR) flow/run.tcl < /dev/null > $(LOGS)/$(basename $(notdir $(1))).log 2>&1
 
 .PHONY: floorplan pdn scan place stitch detail timing ci-flow check-floorplan \
         check-floorplan-bad check-constraints picture clean-flow FORCE
