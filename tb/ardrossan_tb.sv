@@ -25,7 +25,6 @@ module ardrossan_tb;
   localparam int DRAIN_CYCLES   = 400;
   localparam int IDLE_LIMIT     = 20000;
   localparam int MBIST_LIMIT    = 16000;
-  localparam int MACROS         = 17;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -865,7 +864,7 @@ module ardrossan_tb;
 
   task automatic run_mbist(input string name);
     int expected_bit;
-    int release_cycle;
+    int start_cycle;
     int done_cycle;
 
     expected_bit = -1;
@@ -889,10 +888,10 @@ module ardrossan_tb;
       tick();
     rst_drive = 1'b1;
     tick();
-    release_cycle = cycle;
+    start_cycle = cycle;
 
     while (mbist_done !== 1'b1) begin
-      if (cycle - release_cycle > MBIST_LIMIT)
+      if (cycle - start_cycle > MBIST_LIMIT)
         fail($sformatf("mbist_done not seen within %0d cycles of the reset release", MBIST_LIMIT));
       tick();
     end
@@ -905,7 +904,7 @@ module ardrossan_tb;
     end
     if (mbist_fail !== fail_allowed)
       fail($sformatf("mbist_fail=%05h at the end of the run, expected %05h", mbist_fail, fail_allowed));
-    $display("MBIST done %0d cycles after the reset release, mbist_fail=%05h", done_cycle - release_cycle, mbist_fail);
+    $display("MBIST done %0d cycles after the reset release, mbist_fail=%05h", done_cycle - start_cycle, mbist_fail);
 
     // back to the functional mode: both MBIST outputs return to 0
     rst_drive = 1'b0;
@@ -922,7 +921,7 @@ module ardrossan_tb;
     repeat (50)
       tick();
 
-    $display("FIGURE mbist_cycles %0d", done_cycle - release_cycle);
+    $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
     pass();
   endtask
 
