@@ -62,8 +62,13 @@
       "+test=config",
       "+test=reset",
       "+test=edges",
-      "+test=mbist"
-    ]
+      "+test=mbist",
+      "+test=mbist_fault +mbist_fault=u_front.u_current.u_buffer1.u_ram",
+      "+test=mbist_fault +mbist_fault=u_tree.u_grid.u_bank_s1_q2.u_ram",
+      "+test=mbist_fault +mbist_fault=u_tree.u_selector.u_best0.u_ram",
+      "+test=mbist_fault +mbist_fault=u_context.u_mvlist.u_above3.u_ram"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ardrossan_model.py",

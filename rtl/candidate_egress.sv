@@ -152,19 +152,19 @@ module candidate_egress
   // ==========================================================================
 
   // list buffer never overrun, no beat lost at the packet end
-  assert property (@(posedge clk) disable iff (reset) list_beat_valid |-> list_written < 3'd4);
-  assert property (@(posedge clk) disable iff (reset) list_done |-> !list_beat_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) list_beat_valid |-> list_written < 3'd4);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) list_done |-> !list_beat_valid);
 
   // list packets never outnumber headers
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     list_enters && !header_taken |-> lists_owed != 3'd0);
-  assert property (@(posedge clk) disable iff (reset) lists_owed != 3'd7);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) lists_owed != 3'd7);
 
   // a packet leaves whole: no reply between its first and last beat
-  assert property (@(posedge clk) disable iff (reset) send_reply |-> list_sent == 2'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) send_reply |-> list_sent == 2'd0);
 
   // an offered beat stays until it moves
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     cand_valid && !cand_ready |=> cand_valid && $stable(cand_data));
 
 endmodule

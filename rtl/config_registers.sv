@@ -284,14 +284,14 @@ module config_registers
   // ==========================================================================
 
   // one table request at a time
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     req_valid_q && table_q |-> !table_pending && !table_wait_read);
 
   // response sources never meet
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0({register_read, table_ack, table_data}));
 
   // table data only when awaited
-  assert property (@(posedge clk) disable iff (reset) tbl_rdata_valid |-> table_wait_read);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) tbl_rdata_valid |-> table_wait_read);
 
 endmodule

@@ -175,6 +175,6 @@ module current_buffer
   // ==========================================================================
 
   // one buffer per request
-  assert property (@(posedge clk) disable iff (reset) !(ce0_q && ce1_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ce0_q && ce1_q));
 
 endmodule

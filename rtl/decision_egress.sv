@@ -361,10 +361,10 @@ module decision_egress
   // Checks
   // ==========================================================================
 
-  no_tree_during_walk: assert property (@(posedge clk) disable iff (reset)
+  no_tree_during_walk: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !tree_valid || (!walk_active && !flush_pending && !held_valid && flight_valid == '0));
 
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !fifo_push || 32'(fifo_count) < DEPTH || fifo_pop);
 
 endmodule

@@ -189,7 +189,7 @@ module grid_banks
   // ------------------------------------------------------------------------
 
   // a macro port takes one access a cycle, so no read may meet a write
-  grid_bank_single_access: assert property (@(posedge clk) disable iff (reset)
+  grid_bank_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(read_pending && stat_valid));
 
 endmodule

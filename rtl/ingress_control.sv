@@ -296,21 +296,21 @@ module ingress_control
   // ==========================================================================
 
   // responses only while one is awaited
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     cfg_rsp_valid |-> (wait_read & !reply_valid) | wait_table);
 
   // at most two superblocks outstanding, no retire without one
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(sb_retired && outstanding == 2'd0 && !take_header));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     outstanding != 2'd3);
 
   // nothing moves while a reply or table acknowledge is awaited
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (wait_read | wait_table) |-> !take);
 
   // the first beat of block 2 moves only under the flow-control rule
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     take_pixel && beat_count == STALL_BEAT |-> rates_ready[sb_parity] && outstanding <= 2'd1);
 
 endmodule

@@ -112,7 +112,7 @@ module pixel_lanes
     assign piece_parity     = second_pending ? hold_parity : lane_parity;
 
     // beats come at most every other cycle
-    assert property (@(posedge clk) disable iff (reset) !(lane_valid && second_pending));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lane_valid && second_pending));
 
   end
 
@@ -416,7 +416,7 @@ module pixel_lanes
       open_block <= !piece_last;
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     piece_valid |-> (piece_first == !open_block));
 
 endmodule
