@@ -11,3 +11,4 @@ place_seed1,2026-12-21,b38dd09,6_detail,-78.8,-3966.4,-8.4,0,not run,11820.0,54.
 place_seed2,2026-12-21,87cafd6,6_detail,-59.3,-16201.1,-8.8,0,not run,11825.0,54.25,55.58
 place_seed3,2026-12-21,87cafd6,6_detail,-86.2,-5279.6,-6.7,0,not run,11815.8,54.25,55.54
 place_seed4,2026-12-21,87cafd6,6_detail,-75.2,-5201.4,-9.4,0,not run,11820.3,54.25,55.56
+place_equivalence,2026-12-21,cfa906a,6_detail,-86.6,-17484.8,-8.8,0,not run,11637.4,54.16,55.46
