@@ -16,13 +16,8 @@ left out.
 2 Result
 ========
 
-The proof passed:
-
-::
-
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0;
-    the run starts from a reset, 8 ticks of clk: rst_n=0 ... boxes, compared at
-    their pins alone: 17
+The proof passed. It held ``scan_en`` at 0, started from eight clock cycles
+with ``rst_n`` low, and compared the 17 macros at their pins.
 
 The swap of 18,052 flops to their scan twins, the tie that held the scan
 inputs until stitching, the removal of the scan-output ties and the buffer
