@@ -47,9 +47,9 @@ module mv_list_builder
   localparam logic signed [18:0] MV_LIMIT = 19'sd16383;
 
   function automatic neighbour_t make_entry(input edge_entry_t entry,
-                                            input mv_t [2:0]   newmv,
-                                            input mv_t [2:0]   nearest,
-                                            input mv_t [2:0]   near);
+                                            input mv_t [3:0]   newmv,
+                                            input mv_t [3:0]   nearest,
+                                            input mv_t [3:0]   near);
     neighbour_t result;
     logic [1:0] mode;
     logic [1:0] ref_code;
@@ -280,15 +280,17 @@ module mv_list_builder
 
   logic            wb_stream;
   logic      [6:0] wb_col;
-  mv_t       [2:0] wb_newmv;
-  mv_t       [2:0] wb_nearest;
-  mv_t       [2:0] wb_near;
+  mv_t       [3:0] wb_newmv;
+  mv_t       [3:0] wb_nearest;
+  mv_t       [3:0] wb_near;
 
   assign wb_stream  = header_store[wb_stage_parity].stream;
   assign wb_col     = header_store[wb_stage_parity].sb_col;
-  assign wb_newmv   = header_store[wb_stage_parity].newmv;
-  assign wb_nearest = sb_list[wb_stage_parity].nearest;
-  assign wb_near    = sb_list[wb_stage_parity].near;
+
+  // entry 3 pads the reference index, read only by a candidate past 11
+  assign wb_newmv   = {30'd0, header_store[wb_stage_parity].newmv};
+  assign wb_nearest = {30'd0, sb_list[wb_stage_parity].nearest};
+  assign wb_near    = {30'd0, sb_list[wb_stage_parity].near};
 
   // Four resolvers turn candidate indices into MVs over four passes. The
   // first two passes cover every entry that the next list reads (left rows
@@ -643,12 +645,18 @@ module mv_list_builder
   logic     [6:0] packet_row;
   mv_t            packet_nearest;
   mv_t            packet_near;
+  mv_t      [3:0] beat_nearest;
+  mv_t      [3:0] beat_near;
 
   assign packet_stream  = header_store[build_parity].stream;
   assign packet_col     = header_store[build_parity].sb_col;
   assign packet_row     = header_store[build_parity].sb_row;
-  assign packet_nearest = sb_list[build_parity].nearest[beat_count - 2'd1];
-  assign packet_near    = sb_list[build_parity].near[beat_count - 2'd1];
+
+  // MV beats 1..3 by reference, beat 0 (the head) reads a zero entry
+  assign beat_nearest   = {sb_list[build_parity].nearest, 30'd0};
+  assign beat_near      = {sb_list[build_parity].near, 30'd0};
+  assign packet_nearest = beat_nearest[beat_count];
+  assign packet_near    = beat_near[beat_count];
 
   always_ff @(posedge clk) begin
     if (reset) begin

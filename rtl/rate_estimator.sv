@@ -111,6 +111,7 @@ module rate_estimator
   logic        [5:0][15:0] difference;
   logic        [5:0][14:0] magnitude;
   logic        [5:0][5:0]  bin;
+  logic        [7:0][5:0]  bin_table;
   logic                    table_stream;
   logic        [11:0]      lambda;
 
@@ -153,6 +154,9 @@ module rate_estimator
         bin[i] <= mv_bin(magnitude[i]);
     end
   end
+
+  // padded so that read indices 6 and 7 give a defined address
+  assign bin_table = {12'd0, bin};
 
   // ==========================================================================
   // Table port
@@ -235,7 +239,7 @@ module rate_estimator
       table_rate  <= 1'b0;
     end else if (grant_read) begin
       table_we    <= 1'b0;
-      table_addr  <= {table_stream, read_index[0], bin[read_index]};
+      table_addr  <= {table_stream, read_index[0], bin_table[read_index]};
       table_rate  <= 1'b1;
       table_index <= read_index;
     end
@@ -290,14 +294,22 @@ module rate_estimator
   logic [2:0]       mv_rate_valid;
   logic [1:0]       return_ref;
 
-  assign return_ref = 2'(return_index[1] >> 1);
+  // reference 3 reads 0 from the padded tables
+  logic [3:0][11:0] row_cost_table;
+  logic [3:0][12:0] mv_rate_table;
+  logic [3:0]       mv_rate_valid_table;
+
+  assign return_ref          = 2'(return_index[1] >> 1);
+  assign row_cost_table      = {12'd0, row_cost};
+  assign mv_rate_table       = {13'd0, mv_rate};
+  assign mv_rate_valid_table = {1'b0, mv_rate_valid};
 
   always_ff @(posedge clk) begin
     if (return_valid[1] && return_rate[1]) begin
       if (!return_index[1][0])
         row_cost[return_ref] <= table_rdata[11:0];
       else
-        mv_rate[return_ref] <= 13'(row_cost[return_ref]) + 13'(table_rdata[11:0]);
+        mv_rate[return_ref] <= 13'(row_cost_table[return_ref]) + 13'(table_rdata[11:0]);
     end
   end
 
@@ -321,7 +333,7 @@ module rate_estimator
 
   assign issue = issue_active
               && (candidate_mode(issue_candidate) != MODE_NEW
-               || mv_rate_valid[candidate_ref(issue_candidate)]);
+               || mv_rate_valid_table[candidate_ref(issue_candidate)]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -361,6 +373,18 @@ module rate_estimator
   assign mode_ctx   = sb_list[active_parity].mode_ctx;
   assign ref_ctx    = sb_list[active_parity].ref_ctx;
 
+  // Cost tables are padded to powers of two, so mode context 7 and
+  // reference context or reference 3 read 0.
+  logic [7:0][3:0][7:0] mode_cost_table;
+  logic [3:0][3:0][7:0] ref_cost_table;
+
+  always_comb begin
+    mode_cost_table = {32'd0, cfg_active[active_parity].mode_cost};
+    ref_cost_table  = '0;
+    for (int c = 0; c < 3; c++)
+      ref_cost_table[c][2:0] = cfg_active[active_parity].ref_cost[c];
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       base_valid <= 1'b0;
@@ -372,9 +396,9 @@ module rate_estimator
     if (issue) begin
       base_last      <= (step == 4'd11);
       base_candidate <= issue_candidate;
-      base_mode_rate <= cfg_active[active_parity].mode_cost[mode_ctx][issue_mode];
-      base_ref_rate  <= cfg_active[active_parity].ref_cost[ref_ctx][issue_ref];
-      base_mv_rate   <= (issue_mode == MODE_NEW) ? mv_rate[issue_ref] : 13'd0;
+      base_mode_rate <= mode_cost_table[mode_ctx][issue_mode];
+      base_ref_rate  <= ref_cost_table[ref_ctx][issue_ref];
+      base_mv_rate   <= (issue_mode == MODE_NEW) ? mv_rate_table[issue_ref] : 13'd0;
     end
   end
 

@@ -509,6 +509,18 @@ module tree_selector
     end
   end
 
+  // Level 3 never starts. It repeats the 64x64 captures rather than reading
+  // 0, so the select stays two levels deep ahead of the stage 1 adders.
+  logic [3:0][4:0][25:0] level_cost;
+  logic [3:0][4:0][3:0]  level_candidate;
+  logic [3:0]            level_force;
+  logic [3:0]            level_forbid;
+
+  assign level_cost      = {cap_cost[2], cap_cost};
+  assign level_candidate = {cap_candidate[2], cap_candidate};
+  assign level_force     = {cap_force[2], cap_force};
+  assign level_forbid    = {cap_forbid[2], cap_forbid};
+
   // ==========================================================================
   // Bottom-up decision
   // ==========================================================================
@@ -632,13 +644,13 @@ module tree_selector
     .start          (square_start),
     .start_size     (2'd2 - square_level),
     .start_index    (square_index),
-    .cost_whole     (cap_cost[square_level][0]),
-    .cost_top       (cap_cost[square_level][1]),
-    .cost_bottom    (cap_cost[square_level][2]),
-    .cost_left      (cap_cost[square_level][3]),
-    .cost_right     (cap_cost[square_level][4]),
-    .force_split    (cap_force[square_level]),
-    .forbid_split   (cap_forbid[square_level]),
+    .cost_whole     (level_cost[square_level][0]),
+    .cost_top       (level_cost[square_level][1]),
+    .cost_bottom    (level_cost[square_level][2]),
+    .cost_left      (level_cost[square_level][3]),
+    .cost_right     (level_cost[square_level][4]),
+    .force_split    (level_force[square_level]),
+    .forbid_split   (level_forbid[square_level]),
     .child_cost     (child_cost),
     .outside        (square_outside),
     .has_rows       (square_has_rows),
@@ -659,7 +671,7 @@ module tree_selector
 
   always_ff @(posedge clk) begin
     if (square_start) begin
-      edge_candidate <= cap_candidate[square_level];
+      edge_candidate <= level_candidate[square_level];
       edge_child     <= cap8_candidate;
     end
   end
