@@ -773,17 +773,17 @@ module tree_selector
   // ==========================================================================
 
   // one access a cycle on each single-port best store
-  best_store_single_access: assert property (@(posedge clk) disable iff (reset)
+  best_store_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(read_request[0] && write_request[0])
     && !(read_request[1] && write_request[1])
     && !(egress_read_valid && (read_request[1] || write_request[1])));
 
   // a batch may wait behind one other, never two
-  batch_queue_no_overflow: assert property (@(posedge clk) disable iff (reset)
+  batch_queue_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !batch_early || !pend_valid || (issue && !cur_active));
 
   // the selected costs and flags still belong to the slot's batch
-  slot_values_current: assert property (@(posedge clk) disable iff (reset)
+  slot_values_current: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !slot_valid[3] ||
       (slot_index[3] < 5'd8  ? tag_local == slot_tag[3]
      : slot_index[3] == 5'd8 ? tag16_whole == slot_tag[3] && flags_tag[0] == slot_tag[3]
@@ -800,7 +800,7 @@ module tree_selector
       start_history <= {start_history[3:1], square_start};
   end
 
-  decision_order: assert property (@(posedge clk) disable iff (reset)
+  decision_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !square_start || start_history == '0);
 
 endmodule
