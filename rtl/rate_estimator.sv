@@ -96,9 +96,55 @@ module rate_estimator
     end
   end
 
+  // The data selects take a copy of the parity of their own, because
+  // active_parity also fans out to the control and the rate write.
+  logic select_parity;
+
   always_ff @(posedge clk) begin
-    if (start)
+    if (start) begin
       active_parity <= start_parity;
+      select_parity <= start_parity;
+    end
+  end
+
+  // ==========================================================================
+  // Superblock operands
+  // ==========================================================================
+
+  // Everything the rates read by parity is registered once, a cycle after
+  // start, so that no arithmetic follows the parity select.
+  logic                    select_valid;
+  mv_t         [2:0]       select_newmv;
+  mv_t         [2:0]       select_nearest;
+  logic        [3:0][7:0]  select_mode_row;
+  logic        [2:0][7:0]  select_ref_row;
+  logic                    table_stream;
+  logic        [11:0]      lambda;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      select_valid <= 1'b0;
+    else
+      select_valid <= start;
+  end
+
+  // Cost tables are padded to powers of two, so mode context 7 and
+  // reference context 3 read 0.
+  logic [7:0][3:0][7:0] mode_cost_table;
+  logic [3:0][2:0][7:0] ref_cost_table;
+
+  assign mode_cost_table = {32'd0, cfg_active[select_parity].mode_cost};
+  assign ref_cost_table  = {24'd0, cfg_active[select_parity].ref_cost};
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      select_newmv    <= parity_header[select_parity].newmv;
+      select_nearest  <= sb_list[select_parity].nearest;
+      select_mode_row <= mode_cost_table[sb_list[select_parity].mode_ctx];
+      select_ref_row  <= ref_cost_table[sb_list[select_parity].ref_ctx];
+      table_stream    <= parity_header[select_parity].stream;
+      lambda          <= cfg_active[select_parity].lambda;
+    end
   end
 
   // ==========================================================================
@@ -112,8 +158,6 @@ module rate_estimator
   logic        [5:0][14:0] magnitude;
   logic        [5:0][5:0]  bin;
   logic        [7:0][5:0]  bin_table;
-  logic                    table_stream;
-  logic        [11:0]      lambda;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -121,7 +165,7 @@ module rate_estimator
       magnitude_valid  <= 1'b0;
       bin_valid        <= 1'b0;
     end else begin
-      difference_valid <= start;
+      difference_valid <= select_valid;
       magnitude_valid  <= difference_valid;
       bin_valid        <= magnitude_valid;
     end
@@ -131,13 +175,9 @@ module rate_estimator
   always_ff @(posedge clk) begin
     if (difference_valid) begin
       for (int r = 0; r < 3; r++) begin
-        difference[2*r]     <= 16'(parity_header[active_parity].newmv[r].row)
-                             - 16'(sb_list[active_parity].nearest[r].row);
-        difference[2*r + 1] <= 16'(parity_header[active_parity].newmv[r].col)
-                             - 16'(sb_list[active_parity].nearest[r].col);
+        difference[2*r]     <= 16'(select_newmv[r].row) - 16'(select_nearest[r].row);
+        difference[2*r + 1] <= 16'(select_newmv[r].col) - 16'(select_nearest[r].col);
       end
-      table_stream <= parity_header[active_parity].stream;
-      lambda       <= cfg_active[active_parity].lambda;
     end
   end
 
@@ -340,8 +380,9 @@ module rate_estimator
       issue_active <= 1'b0;
       step         <= 4'd0;
     end else if (start) begin
-      issue_active <= 1'b1;
       step         <= 4'd0;
+    end else if (select_valid) begin
+      issue_active <= 1'b1;
     end else if (issue) begin
       issue_active <= (step != 4'd11);
       step         <= step + 4'd1;
@@ -365,25 +406,14 @@ module rate_estimator
   logic [12:0] base_mv_rate;
   logic [1:0]  issue_mode;
   logic [1:0]  issue_ref;
-  logic [2:0]  mode_ctx;
-  logic [1:0]  ref_ctx;
 
   assign issue_mode = candidate_mode(issue_candidate);
   assign issue_ref  = candidate_ref(issue_candidate);
-  assign mode_ctx   = sb_list[active_parity].mode_ctx;
-  assign ref_ctx    = sb_list[active_parity].ref_ctx;
 
-  // Cost tables are padded to powers of two, so mode context 7 and
-  // reference context or reference 3 read 0.
-  logic [7:0][3:0][7:0] mode_cost_table;
-  logic [3:0][3:0][7:0] ref_cost_table;
+  // reference 3 reads 0
+  logic [3:0][7:0] ref_row_table;
 
-  always_comb begin
-    mode_cost_table = {32'd0, cfg_active[active_parity].mode_cost};
-    ref_cost_table  = '0;
-    for (int c = 0; c < 3; c++)
-      ref_cost_table[c][2:0] = cfg_active[active_parity].ref_cost[c];
-  end
+  assign ref_row_table = {8'd0, select_ref_row};
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -396,8 +426,8 @@ module rate_estimator
     if (issue) begin
       base_last      <= (step == 4'd11);
       base_candidate <= issue_candidate;
-      base_mode_rate <= mode_cost_table[mode_ctx][issue_mode];
-      base_ref_rate  <= ref_cost_table[ref_ctx][issue_ref];
+      base_mode_rate <= select_mode_row[issue_mode];
+      base_ref_rate  <= ref_row_table[issue_ref];
       base_mv_rate   <= (issue_mode == MODE_NEW) ? mv_rate_table[issue_ref] : 13'd0;
     end
   end
