@@ -44,7 +44,9 @@ module part_builder
 );
 
   // SAD sums stay below 2^20 and LR below 2^22, so a part cost never reaches
-  // the 26-bit saturation limit and the cost adders carry no clamp.
+  // the 26-bit saturation limit and the cost adders carry no clamp. LR
+  // travels down the stages with its batch, so that no one register feeds
+  // every cost adder.
 
   logic [4:1] valid;
   logic       last32_2;
@@ -63,12 +65,37 @@ module part_builder
                      | (in_stat[1][q] & {$bits(stat8_t){in_select[1][q]}});
   end
 
+  // The four signed sums go through two rows of full adders, and only the
+  // low byte of the two rows that remain is added here, so the sum's carry
+  // chain is split between stages 1 and 2. The total fits in 17 bits, so
+  // the carries dropped at the top leave it exact.
+  logic [3:0][16:0]    sum_wide;
+  logic [16:0]         sum_row_a;
+  logic [16:0]         carry_row_a;
+  logic [16:0]         sum_row_b;
+  logic [16:0]         carry_row_b;
+
+  for (genvar q = 0; q < 4; q++) begin : g_sum_wide
+    assign sum_wide[q] = 17'(masked[q].sum);
+  end
+
+  assign sum_row_a   = sum_wide[0] ^ sum_wide[1] ^ sum_wide[2];
+  assign carry_row_a = {(sum_wide[0][15:0] & sum_wide[1][15:0])
+                        | (sum_wide[0][15:0] & sum_wide[2][15:0])
+                        | (sum_wide[1][15:0] & sum_wide[2][15:0]), 1'b0};
+  assign sum_row_b   = sum_row_a ^ carry_row_a ^ sum_wide[3];
+  assign carry_row_b = {(sum_row_a[15:0] & carry_row_a[15:0])
+                        | (sum_row_a[15:0] & sum_wide[3][15:0])
+                        | (carry_row_a[15:0] & sum_wide[3][15:0]), 1'b0};
+
   logic [3:0][13:0]    sad8_1;
-  logic [15:0]         top_sum_1;
-  logic [15:0]         bottom_sum_1;
+  logic [8:0]          sum_low_1;
+  logic [16:8]         sum_high_1;
+  logic [16:8]         carry_high_1;
   logic [22:0]         top_sse_1;
   logic [22:0]         bottom_sse_1;
   logic [4:1][14:0]    half_sad_1;
+  logic [21:0]         lr_1;
   logic [8:0]          tag_1;
 
   logic gclk1;
@@ -82,10 +109,12 @@ module part_builder
     half_sad_1[2] <= 15'(masked[2].sad) + 15'(masked[3].sad);
     half_sad_1[3] <= 15'(masked[0].sad) + 15'(masked[2].sad);
     half_sad_1[4] <= 15'(masked[1].sad) + 15'(masked[3].sad);
-    top_sum_1     <= 16'(masked[0].sum) + 16'(masked[1].sum);
-    bottom_sum_1  <= 16'(masked[2].sum) + 16'(masked[3].sum);
+    sum_low_1     <= 9'(sum_row_b[7:0]) + 9'(carry_row_b[7:0]);
+    sum_high_1    <= sum_row_b[16:8];
+    carry_high_1  <= carry_row_b[16:8];
     top_sse_1     <= 23'(masked[0].sse) + 23'(masked[1].sse);
     bottom_sse_1  <= 23'(masked[2].sse) + 23'(masked[3].sse);
+    lr_1          <= in_lr;
     tag_1         <= in_tag;
   end
 
@@ -94,6 +123,7 @@ module part_builder
   // ------------------------------------------------------------------------
 
   logic [15:0] whole16_sad;
+  logic [21:0] lr_2;
   logic [8:0]  tag_2;
 
   logic gclk2;
@@ -102,12 +132,13 @@ module part_builder
 
   always_ff @(posedge gclk2) begin
     for (int q = 0; q < 4; q++)
-      cost8[q] <= 26'(sad8_1[q]) + 26'(in_lr);
+      cost8[q] <= 26'(sad8_1[q]) + 26'(lr_1);
     for (int t = 1; t < 5; t++)
-      cost16_half[t] <= 26'(half_sad_1[t]) + 26'(in_lr);
+      cost16_half[t] <= 26'(half_sad_1[t]) + 26'(lr_1);
     whole16_sad <= 16'(half_sad_1[1]) + 16'(half_sad_1[2]);
-    sum16       <= 17'($signed(top_sum_1)) + 17'($signed(bottom_sum_1));
+    sum16       <= {sum_high_1 + carry_high_1 + 9'(sum_low_1[8]), sum_low_1[7:0]};
     sse16       <= 24'(top_sse_1) + 24'(bottom_sse_1);
+    lr_2        <= lr_1;
     tag_2       <= tag_1;
   end
 
@@ -140,6 +171,7 @@ module part_builder
   assign run32_sse_next = (sub32 == 2'd0 ? 26'd0 : run32_sse) + 26'(sse16);
 
   logic [4:0][17:0] part32_sad;
+  logic [21:0]      lr_3;
   logic [8:0]       tag_3;
 
   logic gclk3;
@@ -147,7 +179,8 @@ module part_builder
   clock_gate u_gate3 (.clk (clk), .enable (valid[2]), .scan_en (scan_en), .gclk (gclk3));
 
   always_ff @(posedge gclk3) begin
-    cost16_whole <= 26'(whole16_sad) + 26'(in_lr);
+    cost16_whole <= 26'(whole16_sad) + 26'(lr_2);
+    lr_3         <= lr_2;
     tag_3        <= tag_2;
     run32_sad    <= run32_sad_next;
     run32_sum    <= run32_sum_next;
@@ -201,6 +234,7 @@ module part_builder
   assign run64_sse_next = (sub64 == 2'd0 ? 28'd0 : run64_sse) + 28'(sse32);
 
   logic [4:0][19:0] part64_sad;
+  logic [21:0]      lr_4;
 
   logic gclk4;
 
@@ -208,7 +242,8 @@ module part_builder
 
   always_ff @(posedge gclk4) begin
     for (int t = 0; t < 5; t++)
-      cost32[t] <= 26'(part32_sad[t]) + 26'(in_lr);
+      cost32[t] <= 26'(part32_sad[t]) + 26'(lr_3);
+    lr_4      <= lr_3;
     tag32     <= tag_3;
     run64_sad <= run64_sad_next;
     run64_sum <= run64_sum_next;
@@ -247,7 +282,7 @@ module part_builder
 
   always_ff @(posedge gclk5) begin
     for (int t = 0; t < 5; t++)
-      cost64[t] <= 26'(part64_sad[t]) + 26'(in_lr);
+      cost64[t] <= 26'(part64_sad[t]) + 26'(lr_4);
     tag64 <= tag32;
   end
 

@@ -10,6 +10,7 @@ module partition_decision
   input  logic              reset,
   input  logic              scan_en,
 
+  input  logic              prepare,         // lambda and part_cost valid, a cycle before start
   input  logic              start,
   input  logic [1:0]        start_size,      // record size code of the square
   input  logic [3:0]        start_index,
@@ -52,7 +53,25 @@ module partition_decision
   end
 
   // ------------------------------------------------------------------------
-  // Stage 1: rate partial products, pair sums, allowed set
+  // Stage 0: rate digit products
+  // ------------------------------------------------------------------------
+
+  // LAMBDA times each two-bit digit of the partition costs, taken in the
+  // cycle before start, while the square's own costs are still arriving.
+  logic [3:0][3:0][13:0] digit0;   // [type][digit]
+
+  logic gclk0;
+
+  clock_gate u_gate0 (.clk (clk), .enable (prepare), .scan_en (scan_en), .gclk (gclk0));
+
+  always_ff @(posedge gclk0) begin
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 4; k++)
+        digit0[t][k] <= 14'(lambda) * 14'(part_cost[t][2*k +: 2]);
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 1: rate nibble products, pair sums, allowed set
   // ------------------------------------------------------------------------
 
   logic [3:0]        allowed;
@@ -88,8 +107,8 @@ module partition_decision
 
   always_ff @(posedge gclk1) begin
     for (int t = 0; t < 4; t++) begin
-      rate_lo1[t] <= 16'(lambda) * 16'(part_cost[t][3:0]);
-      rate_hi1[t] <= 16'(lambda) * 16'(part_cost[t][7:4]);
+      rate_lo1[t] <= 16'(digit0[t][0]) + {digit0[t][1], 2'b00};
+      rate_hi1[t] <= 16'(digit0[t][2]) + {digit0[t][3], 2'b00};
     end
     whole1   <= cost_whole;
     horz1    <= add_sat(cost_top, has_rows ? cost_bottom : 26'd0);

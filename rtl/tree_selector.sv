@@ -380,6 +380,13 @@ module tree_selector
   assign candidate3 = slot_tag[3][7:4];
   assign stored     = best_t'(candidate3[0] ? best_rdata[0] : best_rdata[1]);
 
+  // LR(0) is selected by parity a stage ahead of its add
+  logic [21:0] lr_zero3;
+
+  always_ff @(posedge clk) begin
+    lr_zero3 <= slot_tag[2][7:4] == 4'd1 ? lr[slot_tag[2][8]][0] : 22'd0;
+  end
+
   always_comb begin
     select_force  = 1'b0;
     select_forbid = 1'b0;
@@ -425,7 +432,7 @@ module tree_selector
     old4.force_split  <= stored.force_split;
     old4.forbid_split <= stored.forbid_split;
     old4.candidate    <= stored.candidate;
-    old4.cost         <= stored.cost + (candidate3 == 4'd1 ? 26'(lr[slot_tag[3][8]][0]) : 26'd0);
+    old4.cost         <= stored.cost + 26'(lr_zero3);
   end
 
   // Stage 4: strictly less replaces, candidate 0 initialises
@@ -525,8 +532,108 @@ module tree_selector
   // Bottom-up decision
   // ==========================================================================
 
-  // Square set-up, taken with the whole part of each square: position,
-  // frame edges, partition context and the configured partition costs.
+  // Square set-up. The geometry and partition context of a whole-square
+  // slot are found in stage 2, its partition costs and LAMBDA are selected
+  // in stage 3 and the square starts after stage 4, so no stage holds both
+  // the context and the wide select.
+  logic [1:0] level_now;
+  logic [2:0] y8_now;
+  logic [2:0] x8_now;
+  logic [3:0] half_now;
+  logic [7:0][1:0] above_now;
+  logic [7:0][1:0] left_now;
+  logic       above_smaller;
+  logic       left_smaller;
+  logic [1:0] size_code_now;
+  logic [3:0] index2;
+  logic       parity2;
+
+  assign index2  = slot_tag[2][3:0];
+  assign parity2 = slot_tag[2][8];
+
+  always_comb begin
+    level_now = slot_index[2] == 5'd8 ? 2'd0 : slot_index[2] == 5'd13 ? 2'd1 : 2'd2;
+    case (level_now)
+      2'd0: begin
+        y8_now   = {index2[3], index2[1], 1'b0};
+        x8_now   = {index2[2], index2[0], 1'b0};
+        half_now = 4'd1;
+      end
+      2'd1: begin
+        y8_now   = {index2[3], 2'b00};
+        x8_now   = {index2[2], 2'b00};
+        half_now = 4'd2;
+      end
+      default: begin
+        y8_now   = 3'd0;
+        x8_now   = 3'd0;
+        half_now = 4'd4;
+      end
+    endcase
+    above_now     = sb_list[parity2].above_size;
+    left_now      = sb_list[parity2].left_size;
+    size_code_now = 2'd2 - level_now;
+    above_smaller = 1'b0;
+    left_smaller  = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (3'(i) >= x8_now && 4'(i) < 4'(x8_now) + 2 * half_now
+          && above_now[i] > size_code_now)
+        above_smaller = 1'b1;
+      if (3'(i) >= y8_now && 4'(i) < 4'(y8_now) + 2 * half_now
+          && left_now[i] > size_code_now)
+        left_smaller = 1'b1;
+    end
+  end
+
+  // stage 3 and 4 copies
+  logic [1:0] setup3_level;
+  logic [2:0] setup3_y8;
+  logic [2:0] setup3_x8;
+  logic [3:0] setup3_half;
+  logic [1:0] setup3_context;
+  logic [1:0] setup4_level;
+  logic [2:0] setup4_y8;
+  logic [2:0] setup4_x8;
+  logic [3:0] setup4_half;
+
+  always_ff @(posedge clk) begin
+    if (slot_valid[2]) begin
+      setup3_level   <= level_now;
+      setup3_y8      <= y8_now;
+      setup3_x8      <= x8_now;
+      setup3_half    <= half_now;
+      setup3_context <= {left_smaller, above_smaller};
+    end
+    if (slot_valid[3]) begin
+      setup4_level <= setup3_level;
+      setup4_y8    <= setup3_y8;
+      setup4_x8    <= setup3_x8;
+      setup4_half  <= setup3_half;
+    end
+  end
+
+  logic setup_select;
+
+  assign setup_select = slot_valid[3] && slot_tag[3][7:4] == 4'd11
+                        && (slot_index[3] == 5'd8 || slot_index[3] == 5'd13 || slot_index[3] == 5'd18);
+
+  // padded to four sizes, so that a level register of 3 reads 0
+  logic [3:0][3:0][3:0][7:0] part_cost_table;
+
+  assign part_cost_table = {128'd0, cfg_active[slot_tag[3][8]].part_cost};
+
+  logic [11:0]     square_lambda;
+  logic [3:0][7:0] square_part_cost;
+
+  always_ff @(posedge clk) begin
+    if (setup_select) begin
+      square_lambda    <= cfg_active[slot_tag[3][8]].lambda;
+      square_part_cost <= part_cost_table[setup3_level][setup3_context];
+    end
+  end
+
+  // Square start, taken with the whole part of each square: position and
+  // frame edges.
   logic       square_start;
   logic [1:0] square_level;     // 0 = 16x16, 1 = 32x32, 2 = 64x64
   logic [3:0] square_index;
@@ -535,61 +642,14 @@ module tree_selector
   logic       square_has_rows;
   logic       square_has_cols;
   logic [3:0] square_child_inside;
-  logic [11:0]     square_lambda;
-  logic [3:0][7:0] square_part_cost;
 
   logic       start_now;
-  logic [1:0] start_level;
-  logic [2:0] start_y8;
-  logic [2:0] start_x8;
-  logic [3:0] start_half;
   logic [3:0] rows_now;
   logic [3:0] cols_now;
-  logic       above_smaller;
-  logic       left_smaller;
-  logic [1:0] context_now;
-  logic [1:0] size_code_now;
-  logic [7:0][1:0] above_now;
-  logic [7:0][1:0] left_now;
 
   assign start_now = capture && (capture_slot == 5'd8 || capture_slot == 5'd13 || capture_slot == 5'd18);
-
-  always_comb begin
-    start_level = capture_slot == 5'd8 ? 2'd0 : capture_slot == 5'd13 ? 2'd1 : 2'd2;
-    case (start_level)
-      2'd0: begin
-        start_y8   = {capture_index[3], capture_index[1], 1'b0};
-        start_x8   = {capture_index[2], capture_index[0], 1'b0};
-        start_half = 4'd1;
-      end
-      2'd1: begin
-        start_y8   = {capture_index[3], 2'b00};
-        start_x8   = {capture_index[2], 2'b00};
-        start_half = 4'd2;
-      end
-      default: begin
-        start_y8   = 3'd0;
-        start_x8   = 3'd0;
-        start_half = 4'd4;
-      end
-    endcase
-    rows_now      = rows_inside[capture_parity];
-    cols_now      = cols_inside[capture_parity];
-    above_now     = sb_list[capture_parity].above_size;
-    left_now      = sb_list[capture_parity].left_size;
-    size_code_now = 2'd2 - start_level;
-    above_smaller = 1'b0;
-    left_smaller  = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      if (3'(i) >= start_x8 && 4'(i) < 4'(start_x8) + 2 * start_half
-          && above_now[i] > size_code_now)
-        above_smaller = 1'b1;
-      if (3'(i) >= start_y8 && 4'(i) < 4'(start_y8) + 2 * start_half
-          && left_now[i] > size_code_now)
-        left_smaller = 1'b1;
-    end
-    context_now = {left_smaller, above_smaller};
-  end
+  assign rows_now  = rows_inside[capture_parity];
+  assign cols_now  = cols_inside[capture_parity];
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -600,19 +660,17 @@ module tree_selector
 
   always_ff @(posedge clk) begin
     if (start_now) begin
-      square_level     <= start_level;
-      square_index     <= start_level == 2'd0 ? capture_index
-                        : start_level == 2'd1 ? {2'b00, capture_index[3:2]}
+      square_level     <= setup4_level;
+      square_index     <= setup4_level == 2'd0 ? capture_index
+                        : setup4_level == 2'd1 ? {2'b00, capture_index[3:2]}
                         : 4'd0;
       square_parity    <= capture_parity;
-      square_outside   <= 4'(start_y8) >= rows_now || 4'(start_x8) >= cols_now;
-      square_has_rows  <= 4'(start_y8) + start_half < rows_now;
-      square_has_cols  <= 4'(start_x8) + start_half < cols_now;
+      square_outside   <= 4'(setup4_y8) >= rows_now || 4'(setup4_x8) >= cols_now;
+      square_has_rows  <= 4'(setup4_y8) + setup4_half < rows_now;
+      square_has_cols  <= 4'(setup4_x8) + setup4_half < cols_now;
       for (int q = 0; q < 4; q++)
-        square_child_inside[q] <= 4'(start_y8) + 4'(q / 2) < rows_now
-                                  && 4'(start_x8) + 4'(q % 2) < cols_now;
-      square_lambda    <= cfg_active[capture_parity].lambda;
-      square_part_cost <= cfg_active[capture_parity].part_cost[start_level][context_now];
+        square_child_inside[q] <= 4'(setup4_y8) + 4'(q / 2) < rows_now
+                                  && 4'(setup4_x8) + 4'(q % 2) < cols_now;
     end
   end
 
@@ -641,6 +699,7 @@ module tree_selector
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
+    .prepare        (start_now),
     .start          (square_start),
     .start_size     (2'd2 - square_level),
     .start_index    (square_index),

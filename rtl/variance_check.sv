@@ -32,11 +32,16 @@ module variance_check #(
   localparam int SQ_W    = 6 * CHUNK;
   localparam int SQ_LO   = SQ_W / 2;
   localparam int DIFF_W  = SSE_W + 1;
+  localparam int VAR_LO  = 8;
+  localparam int SSE_HI  = LOG2N + VAR_LO;
   localparam int CMP_W   = (SSE_W + LOG2N > SQ_W) ? SSE_W + LOG2N : SQ_W;
   localparam int CMP_LO  = CMP_W / 2;
 
   // The flags use V > N^2 * HIGH  <=>  N * (SSE - N * HIGH) > SUM^2 (and
-  // likewise for LOW), which keeps every term below 2^CMP_W.
+  // likewise for LOW), which keeps every term below 2^CMP_W. N * HIGH is a
+  // shift, so SSE - N * HIGH only subtracts at bits LOG2N and up. That
+  // subtraction runs beside the square, one byte in stage 2 and the rest
+  // in stage 3.
 
   logic [5:1] valid;
 
@@ -89,9 +94,15 @@ module variance_check #(
   logic [2*CHUNK-1:0] p11;
   logic [2*CHUNK-1:0] p12;
   logic [2*CHUNK-1:0] p22;
-  logic [SSE_W-1:0]   sse2;
+  logic [LOG2N-1:0]     sse_lo2;
+  logic [SSE_W-1:SSE_HI] sse_hi2;
   logic [TAG_W-1:0]   tag2;
+  logic [VAR_LO:0]    high_lo2;
+  logic [VAR_LO:0]    low_lo2;
 
+  // The thresholds come from batch registers that hold for at least 15
+  // cycles after the sums arrive, so stages 2 and 3 read them rather than
+  // carry them.
   logic gclk2;
 
   clock_gate u_gate2 (.clk (clk), .enable (valid[1]), .scan_en (scan_en), .gclk (gclk2));
@@ -103,7 +114,10 @@ module variance_check #(
     p11        <= (2*CHUNK)'(chunk1) * (2*CHUNK)'(chunk1);
     p12        <= (2*CHUNK)'(chunk1) * (2*CHUNK)'(chunk2);
     p22        <= (2*CHUNK)'(chunk2) * (2*CHUNK)'(chunk2);
-    sse2       <= sse1;
+    high_lo2   <= {1'b0, sse1[SSE_HI-1:LOG2N]} - {1'b0, var_high[VAR_LO-1:0]};
+    low_lo2    <= {1'b0, sse1[SSE_HI-1:LOG2N]} - {1'b0, var_low[VAR_LO-1:0]};
+    sse_lo2    <= sse1[LOG2N-1:0];
+    sse_hi2    <= sse1[SSE_W-1:SSE_HI];
     tag2       <= tag1;
   end
 
@@ -125,10 +139,22 @@ module variance_check #(
   assign save_sum   = row1 ^ row2 ^ row3;
   assign save_carry = SQ_W'({(row1 & row2) | (row1 & row3) | (row2 & row3), 1'b0});
 
+  // upper threshold bytes, less the borrow of the lower ones
+  localparam int UP_W = SSE_W - SSE_HI;
+
+  logic [UP_W:0]       high_up;
+  logic [UP_W:0]       low_up;
+
+  assign high_up = {1'b0, sse_hi2} - (UP_W+1)'(var_high[15:VAR_LO])
+                 - (UP_W+1)'(high_lo2[VAR_LO]);
+  assign low_up  = {1'b0, sse_hi2} - (UP_W+1)'(var_low[15:VAR_LO])
+                 - (UP_W+1)'(low_lo2[VAR_LO]);
+
   logic [SQ_LO:0]      square_lo3;
   logic [SQ_W-1:SQ_LO] sum_hi3;
   logic [SQ_W-1:SQ_LO] carry_hi3;
-  logic [SSE_W-1:0]    sse3;
+  logic [DIFF_W-1:0]   diff_high3;
+  logic [DIFF_W-1:0]   diff_low3;
   logic [TAG_W-1:0]    tag3;
 
   logic gclk3;
@@ -139,21 +165,14 @@ module variance_check #(
     square_lo3 <= (SQ_LO+1)'(save_sum[SQ_LO-1:0]) + (SQ_LO+1)'(save_carry[SQ_LO-1:0]);
     sum_hi3    <= save_sum[SQ_W-1:SQ_LO];
     carry_hi3  <= save_carry[SQ_W-1:SQ_LO];
-    sse3       <= sse2;
+    diff_high3 <= {high_up, high_lo2[VAR_LO-1:0], sse_lo2};
+    diff_low3  <= {low_up, low_lo2[VAR_LO-1:0], sse_lo2};
     tag3       <= tag2;
   end
 
   // ------------------------------------------------------------------------
-  // Stage 4: high half added, threshold differences
+  // Stage 4: high half added
   // ------------------------------------------------------------------------
-
-  // The thresholds come from batch registers that hold for at least 15
-  // cycles after the sums arrive, so they are read here rather than carried.
-  logic [SSE_W-1:0]  high_scaled;
-  logic [SSE_W-1:0]  low_scaled;
-
-  assign high_scaled = SSE_W'({var_high, LOG2N'(0)});
-  assign low_scaled  = SSE_W'({var_low, LOG2N'(0)});
 
   logic [SQ_W-1:0]   square4;
   logic [DIFF_W-1:0] diff_high4;
@@ -167,8 +186,8 @@ module variance_check #(
   always_ff @(posedge gclk4) begin
     square4[SQ_LO-1:0]    <= square_lo3[SQ_LO-1:0];
     square4[SQ_W-1:SQ_LO] <= sum_hi3 + carry_hi3 + (SQ_W-SQ_LO)'(square_lo3[SQ_LO]);
-    diff_high4            <= {1'b0, sse3} - {1'b0, high_scaled};
-    diff_low4             <= {1'b0, sse3} - {1'b0, low_scaled};
+    diff_high4            <= diff_high3;
+    diff_low4             <= diff_low3;
     tag4                  <= tag3;
   end
 
