@@ -45,6 +45,10 @@ if {[llength $clock_gates]} {
 }
 puts "synth.tcl: [llength $clock_gates] clock gates held"
 
+# Aim at 90% of the period: placement, the clock tree and routing took up to
+# 90 ps from the estimate's margin on the first layouts.
+set_layout_estimate -figures {aim 0.9}
+
 # ---------------------------------------------------------------- build
 
 synthesize -stages $out_dir/stages
