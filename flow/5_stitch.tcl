@@ -179,9 +179,9 @@ odb::dbNet_destroy $tie_net
 
 # Loads are split along the longer side of their box, in proportion to the
 # number of buffers each side needs, until each group fits one buffer; each
-# level of buffers is then split the same way up to the port. The scan-enable tree is kept from later repairs. The test_mode and mbist_en
-# trees feed the macro collars on paths that the merged mode times, so repair
-# may resize and rebuffer them.
+# level of buffers is then split the same way up to the port. The merged mode
+# times these pins at 1 GHz, so later repairs may resize and rebuffer the
+# trees; they stay trees of buffers.
 proc split_loads {loads} {
     set groups [expr {([llength $loads] + $::scan_buffer_fanout - 1) / $::scan_buffer_fanout}]
     if {$groups <= 1} {
@@ -232,7 +232,6 @@ proc buffer_tree {port} {
     set master [$::db findMaster $::scan_buffer_cell]
     set level 0
     set buffers 0
-    set created {}
     while {[llength $loads] > $::scan_buffer_fanout} {
         set next {}
         set index 0
@@ -255,18 +254,12 @@ proc buffer_tree {port} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $net
-            lappend created $buffer $buffer_net
             lappend next [list [$buffer findITerm A] $x $y]
             incr index
             incr buffers
         }
         set loads $next
         incr level
-    }
-    if {$port eq $::scan_enable_port} {
-        foreach object $created {
-            $object setDoNotTouch 1
-        }
     }
     puts [format "Tree on %-10s %4d buffers in %d levels, %d loads at the port, %d earlier buffers removed" \
         $port $buffers $level [llength $loads] $removed]
