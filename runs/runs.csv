@@ -12,3 +12,5 @@ place_seed2,2026-12-21,87cafd6,6_detail,-59.3,-16201.1,-8.8,0,not run,11825.0,54
 place_seed3,2026-12-21,87cafd6,6_detail,-86.2,-5279.6,-6.7,0,not run,11815.8,54.25,55.54
 place_seed4,2026-12-21,87cafd6,6_detail,-75.2,-5201.4,-9.4,0,not run,11820.3,54.25,55.56
 place_equivalence,2026-12-21,cfa906a,6_detail,-86.6,-17484.8,-8.8,0,not run,11637.4,54.16,55.46
+place_held_scan_tree,2026-12-21,cfa906a,6_detail,-84.0,-7069.6,not kept,0,not run,not kept,54.47,55.66
+place_free_scan_tree,2026-12-21,5ef83df,6_detail,6.0,0.0,-8.0,0,not run,12005.1,54.47,56.04
