@@ -24,8 +24,9 @@ USED_MV_BINS = 42
 #
 # A layout names the favoured candidate of every 8x8 block: an int fills the
 # square with one candidate, ("h", top, bottom) and ("v", left, right) split it
-# in halves, ("q", a, b, c, d) in quadrants (Z order), and ("r",) picks a
-# candidate per 8x8 at random.
+# in halves, ("q", a, b, c, d) in quadrants (Z order), ("r",) picks a
+# candidate per 8x8 at random, and ("g", fill, {(y8, x8): candidate}) names
+# single 8x8 blocks over a fill.
 
 def fill_layout(grid, spec, y8, x8, height, width, rng):
     if isinstance(spec, int):
@@ -48,6 +49,10 @@ def fill_layout(grid, spec, y8, x8, height, width, rng):
         corners = ((y8, x8), (y8, x8 + w), (y8 + h, x8), (y8 + h, x8 + w))
         for (cy, cx), child in zip(corners, spec[1:]):
             fill_layout(grid, child, cy, cx, h, w, rng)
+    elif kind == "g":
+        fill_layout(grid, spec[1], y8, x8, height, width, rng)
+        for (y, x), candidate in spec[2].items():
+            grid[y8 + y][x8 + x] = candidate
     elif kind == "r":
         for y in range(y8, y8 + height):
             for x in range(x8, x8 + width):
@@ -59,11 +64,12 @@ def fill_layout(grid, spec, y8, x8, height, width, rng):
 class Scene:
     """Favoured candidates and residual sizes of one superblock's predictions."""
 
-    def __init__(self, layout, good=1, bad=(6, 12), offsets=()):
+    def __init__(self, layout, good=1, bad=(6, 12), offsets=(), noise=False):
         self.layout = layout
         self.good = good
         self.bad = bad
         self.offsets = offsets
+        self.noise = noise
 
 
 def make_blocks(label, header, sb_list, scene):
@@ -82,6 +88,13 @@ def make_blocks(label, header, sb_list, scene):
         y8, x8 = m.ZORDER[k]
         base = 70 + 9 * y8 + 7 * x8
         current.append([base + current_rng.randint(-25, 25) for _ in range(64)])
+
+    # full-range pixels, current and predictions drawn apart, so that every
+    # carry of the statistic trees toggles
+    if scene.noise:
+        noise_rng = random.Random(label + "/noise")
+        return [[[noise_rng.randrange(256) for _ in range(64)] for _ in range(64)]
+                for _ in range(m.BLOCKS)]
 
     keys = [(m.CANDIDATE_REF[c], m.candidate_mv(c, header, sb_list)) for c in range(m.CANDIDATES)]
     offsets = {}
@@ -160,8 +173,17 @@ class CaseBuilder:
     def write(self, stream, address, value):
         self.emit(*m.write_beat(stream, address, value))
 
-    def read(self, stream, address, tag):
-        self.emit(*m.read_beat(stream, address, tag))
+    def read(self, stream, address, tag, filler=0):
+        side, data = m.read_beat(stream, address, tag)
+        self.emit(side, data | filler << 32)
+
+    def read_back(self, stream, rng, first_tag):
+        """Every register of the map read twice, with filler in the data field of each read."""
+        tag = first_tag
+        for address in sorted(m.REGISTER_MASKS) + [m.ADDR_IDENT]:
+            for _ in range(2):
+                self.read(stream, address, tag & 0xFF, rng.randrange(1 << 32))
+                tag += 1
 
     def configure(self, stream, registers, mv_costs=None):
         for address in sorted(registers):
@@ -362,6 +384,16 @@ def case_config():
     b.read(stream, m.part_cost_address(2, 3), 0x33)
 
     b.superblock(stream, 0, 1, newmv, Scene(("q", 1, 3, 5, ("h", 1, 6))))
+
+    # distinct full-width values in every register of both streams, then each
+    # register read twice, so a word loaded on a wrong cycle or from the other
+    # stream reads back wrong
+    fill_rng = random.Random(2203)
+    for address in sorted(m.REGISTER_MASKS):
+        for write_stream in (0, 1):
+            b.write(write_stream, address, fill_rng.randrange(1 << 32) | 0x80000001)
+    b.read_back(0, fill_rng, 0x80)
+    b.read_back(1, fill_rng, 0xC0)
     return b
 
 
@@ -440,12 +472,59 @@ def case_stalls():
     return b
 
 
+def case_neighbours():
+    b = CaseBuilder("neighbours")
+    rng = random.Random(6606)
+
+    # Stream 0 is a frame of three SB columns by two rows, the last column 16
+    # pixels wide. Its bottom rows and right columns place chosen candidates
+    # at the scan positions of the second row's lists.
+    regs0 = random_config(rng, 144, 128, 1, [(0, 0xFFFF), (0, 0xFFFF), (0, 0xFFFF)])
+    for size_index in range(3):
+        for ctx in range(4):
+            regs0[m.part_cost_address(size_index, ctx)] = pack_bytes([40, 60, 60, 4])
+    b.configure(0, regs0, random_mv_costs(rng))
+
+    # NEW LAST is the same MV in every SB; the two NEW ALTREF MVs of the top
+    # row differ in column bit 1
+    last = (24, -40)
+    rows = [
+        [((-8, 12), (-16, 36), Scene(("g", 0, {(7, 7): 5}))),
+         ((12, -20), (-16, 38), Scene(("g", 0, {(7, 0): 3, (7, 3): 3, (7, 4): 3, (7, 6): 1, (7, 7): 5}))),
+         ((4, 28), (40, 72), Scene(2))],
+        [((-36, 4), (56, -8), Scene(("g", 0, {(0, 7): 3, (3, 7): 3, (4, 7): 1}))),
+         ((20, 20), (-48, 16), Scene(0)),
+         ((-4, -28), (64, 24), Scene(("v", 0, 2)))],
+    ]
+    for sb_row, row in enumerate(rows):
+        for sb_col, (golden, altref, scene) in enumerate(row):
+            scene.bad = (20, 30)
+            b.superblock(0, sb_row, sb_col, [last, golden, altref], scene,
+                         frame_start=int(sb_row == 0 and sb_col == 0), row_start=int(sb_col == 0),
+                         tile_start=int(sb_row == 0 and sb_col == 0))
+
+    # Stream 1 tests variance at zero thresholds for 32x32 and 64x64: one
+    # candidate off by a constant over a square has a variance of exactly 0,
+    # so it neither forces nor forbids a split there.
+    regs1 = random_config(rng, 1920, 1080, 24, [(0, 0xFFFF), (0, 0), (0, 0)])
+    b.configure(1, regs1, random_mv_costs(rng))
+    newmv = [(-8, 16), (32, -24), (-64, 40)]
+    b.superblock(1, 0, 0, newmv, Scene(1, offsets=((1, range(64), -1),)),
+                 frame_start=1, row_start=1, tile_start=1)
+    quadrants = ((1, range(0, 16), -1), (3, range(16, 32), -1), (5, range(32, 48), -1),
+                 (2, range(48, 64), -1))
+    b.superblock(1, 0, 1, newmv, Scene(("q", 1, 3, 5, 2), offsets=quadrants))
+    b.superblock(1, 0, 2, newmv, Scene(0, noise=True))
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
     "edges": case_edges,
     "reset": case_reset,
     "stalls": case_stalls,
+    "neighbours": case_neighbours,
 }
 
 

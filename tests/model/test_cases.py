@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
 import ardrossan_model as m  # noqa: E402
 
-CASE_NAMES = ("workload", "config", "edges", "reset", "stalls")
+CASE_NAMES = ("workload", "config", "edges", "reset", "stalls", "neighbours")
 
 
 def read_hex(path):
@@ -175,6 +175,65 @@ class AboveRowHandover(unittest.TestCase):
                                sb.sb_list.ref_ctx)
                     self.assertNotEqual(stale, current)
         self.assertTrue(any(mv != (0, 0) for sb in column[1:] for mv in sb.sb_list.near))
+
+
+# ---------------------------------------------------------------- scan positions
+
+class ScanPositions(unittest.TestCase):
+    """Neighbour patterns of the second SB row of the neighbours case."""
+
+    def scanned(self):
+        positions = []
+        original = m.build_list
+
+        def spy(header, cfg, neighbours):
+            positions.append([neighbours.position(kind, index) for kind, index in m.SCAN_ORDER])
+            return original(header, cfg, neighbours)
+
+        m.build_list = spy
+        try:
+            engine = m.Engine()
+            engine.run(read_ingress("neighbours"))
+        finally:
+            m.build_list = original
+        return engine, positions
+
+    def test_last_mv_repeats_after_its_first_hit(self):
+        # P3 is the first LAST entry and P7 repeats its MV, with no LAST entry
+        # between, so NEAR stays zero only if the P3 to P7 compare holds
+        engine, positions = self.scanned()
+        scan = positions[4]
+        self.assertTrue(all(e is not None for e in scan))
+        self.assertTrue(all(e.ref != m.LAST for e in scan[:3] + scan[4:7]))
+        self.assertEqual((scan[3].ref, scan[7].ref), (m.LAST, m.LAST))
+        self.assertEqual(scan[3].mv, scan[7].mv)
+        self.assertNotEqual(scan[3].mv, (0, 0))
+        self.assertEqual(engine.superblocks[4].sb_list.near[m.LAST], (0, 0))
+
+    def test_above_left_gives_nearest(self):
+        # P4 is the first ALTREF entry, and the above-left entry of the SB
+        # before differs from it in column bit 1
+        engine, positions = self.scanned()
+        scan = positions[5]
+        self.assertTrue(all(e is None or e.ref != m.ALTREF for e in scan[:4]))
+        self.assertEqual(scan[4].ref, m.ALTREF)
+        self.assertEqual(engine.superblocks[5].sb_list.nearest[m.ALTREF], scan[4].mv)
+        self.assertEqual((scan[4].mv[1] ^ positions[4][4].mv[1]) & 2, 2)
+        self.assertEqual(positions[5][0], None)
+
+    def test_zero_variance_squares(self):
+        # thresholds of zero at 32x32 and 64x64: the constant-offset squares
+        # neither force nor forbid, every other whole square forces
+        engine, _ = self.scanned()
+        whole = engine.superblocks[6].tree
+        self.assertEqual(whole.partition, m.NONE)
+        self.assertEqual((whole.trace["force_split"], whole.trace["forbid_split"]), (0, 0))
+        quadrants = engine.superblocks[7].tree
+        self.assertEqual(quadrants.partition, m.SPLIT)
+        self.assertEqual(quadrants.trace["force_split"], 1)
+        for child in quadrants.children:
+            self.assertEqual((child.partition, child.trace["force_split"], child.trace["forbid_split"]),
+                             (m.NONE, 0, 0))
 
 
 # ---------------------------------------------------------------- committed files
