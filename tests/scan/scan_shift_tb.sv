@@ -1,0 +1,82 @@
+// ============================================================================
+// scan_shift_tb.sv
+// Scan shift through every chain of a netlist
+// ============================================================================
+
+module scan_shift_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int      CHAINS     = 12;
+  localparam int      MAX_CYCLES = 1 << 16;
+  localparam realtime PERIOD     = 5.0ns;
+
+  // --------------------------------------------------------------------------
+  // Clock and pins
+  // --------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+
+  always #(PERIOD / 2) clk = !clk;
+
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+  logic              in_ready;
+  logic [63:0]       cand_data;
+  logic              cand_valid;
+  logic [63:0]       dec_data;
+  logic              dec_valid;
+  logic              mbist_done;
+  logic [16:0]       mbist_fail;
+
+  ardrossan dut (
+    .clk        (clk),
+    .rst_n      (1'b0),
+    .in_data    (128'd0),
+    .in_side    (16'd0),
+    .in_valid   (1'b0),
+    .in_ready   (in_ready),
+    .cand_data  (cand_data),
+    .cand_valid (cand_valid),
+    .cand_ready (1'b1),
+    .dec_data   (dec_data),
+    .dec_valid  (dec_valid),
+    .dec_ready  (1'b1),
+    .scan_en    (1'b1),
+    .test_mode  (1'b1),
+    .mbist_en   (1'b0),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .mbist_done (mbist_done),
+    .mbist_fail (mbist_fail)
+  );
+
+  // --------------------------------------------------------------------------
+  // Shift
+  // --------------------------------------------------------------------------
+
+  // Bit i of a pattern word goes to scan_in[i]. Each word is applied before
+  // a rising edge, and scan_out is sampled on the falling edge after it.
+  logic [CHAINS-1:0] pattern [MAX_CYCLES];
+  string             pattern_file;
+  int                cycles;
+
+  initial begin
+    if (!$value$plusargs("pattern=%s", pattern_file))
+      $fatal(1, "no +pattern= file");
+    if (!$value$plusargs("cycles=%d", cycles) || cycles < 1 || cycles >= MAX_CYCLES)
+      $fatal(1, "+cycles= missing or out of range");
+    $readmemb(pattern_file, pattern);
+
+    scan_in = pattern[0];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      $display("scan %0d %b", cycle, scan_out);
+      scan_in = pattern[cycle + 1];
+    end
+    $display("scan end");
+    $finish;
+  end
+
+endmodule
