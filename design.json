@@ -62,11 +62,12 @@
       "+test=config",
       "+test=reset",
       "+test=edges",
+      "+test=neighbours",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault=u_front.u_current.u_buffer1.u_ram",
-      "+test=mbist_fault +mbist_fault=u_tree.u_grid.u_bank_s1_q2.u_ram",
+      "+test=mbist_fault +mbist_fault=u_front.u_current.u_buffer1.u_ram +mbist_fault_kind=0 +mbist_fault_word=200 +mbist_fault_bit=100",
+      "+test=mbist_fault +mbist_fault=u_tree.u_grid.u_bank_s1_q2.u_ram +mbist_fault_kind=0 +mbist_fault_word=0 +mbist_fault_bit=63",
       "+test=mbist_fault +mbist_fault=u_tree.u_selector.u_best0.u_ram",
-      "+test=mbist_fault +mbist_fault=u_context.u_mvlist.u_above3.u_ram"
+      "+test=mbist_fault +mbist_fault=u_context.u_mvlist.u_above3.u_ram +mbist_fault_word=255 +mbist_fault_bit=35"
     ],
     "timescale": "1ns/1ps"
   },

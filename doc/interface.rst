@@ -301,7 +301,8 @@ starts when reset ends, and the functional logic stays in reset, so no port
 takes or offers a beat. Every memory runs March C- (ten operations a word) at
 once. ``mbist_done`` rises when the run is over and stays high, and
 ``mbist_fail`` then holds one sticky bit a memory, in the order of the
-integration notes. Leaving the self-test takes another reset with ``mbist_en``
+integration notes. ``mbist_done`` rises at edge R2571, with the edges named as
+in section 8. Leaving the self-test takes another reset with ``mbist_en``
 low.
 
 10 Scan

@@ -25,6 +25,8 @@ module ardrossan_tb;
   localparam int DRAIN_CYCLES   = 400;
   localparam int IDLE_LIMIT     = 20000;
   localparam int MBIST_LIMIT    = 16000;
+  localparam int MBIST_CYCLES   = 2572;
+  localparam int HOLD_AFTER     = 300;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -153,6 +155,7 @@ module ardrossan_tb;
   int          sb_remaining;
   int          headers_seen;
   int          last_pixels_seen;
+  bit          quad_end_taken;
   int          header_cycle     [MAX_SB];
   int          last_pixel_cycle [MAX_SB];
 
@@ -171,6 +174,7 @@ module ardrossan_tb;
   int          ready_mode  [2];
   int          ready_run   [2];
   bit          ready_state [2];
+  bit          ready_hold  [2];
 
   // previous cycle, for the hold rule
   bit          cand_held;
@@ -360,7 +364,10 @@ module ardrossan_tb;
   // edge is known here, from stable outputs and the values just driven.
   task automatic next_ready(input int which, output logic value);
     logic [31:0] draw;
-    if (ready_mode[which] == READY_ALWAYS) begin
+    if (ready_hold[which]) begin
+      value = 1'b0;
+    end
+    else if (ready_mode[which] == READY_ALWAYS) begin
       value = 1'b1;
     end
     else if (ready_mode[which] == READY_NONE) begin
@@ -387,6 +394,7 @@ module ardrossan_tb;
   endtask
 
   task automatic note_ingress(input logic [143:0] beat);
+    quad_end_taken = 1'b0;
     if (sb_remaining == 0) begin
       if (beat[129:128] == KIND_HEADER) begin
         if (headers_seen < MAX_SB)
@@ -396,6 +404,9 @@ module ardrossan_tb;
       end
     end
     else begin
+      // last beat of an 8x8 block of a candidate
+      quad_end_taken = (SB_PIXEL_BEATS - sb_remaining) % 4 == 3
+                       && SB_PIXEL_BEATS - sb_remaining >= BEATS_PER_BLOCK;
       sb_remaining--;
       if (sb_remaining == 0) begin
         if (last_pixels_seen < MAX_SB)
@@ -661,6 +672,7 @@ module ardrossan_tb;
     sb_remaining     = 0;
     headers_seen     = 0;
     last_pixels_seen = 0;
+    quad_end_taken   = 1'b0;
     check_slot       = 0;
     check_switch     = 1'b0;
     cand_index       = 0;
@@ -674,6 +686,8 @@ module ardrossan_tb;
     ready_run[1]     = 0;
     ready_state[0]   = 1'b0;
     ready_state[1]   = 1'b0;
+    ready_hold[0]    = 1'b0;
+    ready_hold[1]    = 1'b0;
     cand_held        = 1'b0;
     dec_held         = 1'b0;
     in_wait_cycles   = 0;
@@ -799,15 +813,48 @@ module ardrossan_tb;
   // Tests
   // ==========================================================================
 
+  // With stalls, both egresses also hold off from the first beat of the
+  // second list packet until the next header has been taken and HOLD_AFTER
+  // more cycles have passed. The list packet, a reply behind it and the
+  // records of that superblock then wait, and the next list is owed.
+  task automatic hold_phase();
+    int group;
+    int release_at;
+    group         = headers_seen;
+    ready_hold[0] = 1'b1;
+    while (headers_seen <= group && !slot_done(0)) begin
+      // the records of the superblocks before are let out first, because
+      // the ingress waits for them before the second candidate
+      if (group - 1 < dec_groups[0] && dec_index >= group_start[0][group - 1])
+        ready_hold[1] = 1'b1;
+      tick();
+    end
+    if (headers_seen <= group)
+      fail("the case ended before the header after the second list packet: hold-off not exercised");
+    release_at = cycle + HOLD_AFTER;
+    while (cycle < release_at)
+      tick();
+    ready_hold[0] = 1'b0;
+    ready_hold[1] = 1'b0;
+  endtask
+
   task automatic run_replay(input string name, input bit stalls, input bit figures);
     load_case(0, name);
     cycle_limit = 20000 + beat_count[0] * (32 / LANES) * (stalls ? 4 : 1);
     if (stalls) begin
       set_ready(READY_RANDOM);
       src_gaps   = 1'b1;
+      cycle_limit += 4 * IDLE_LIMIT;
     end
 
     start_reset();
+    if (stalls) begin
+      while (cand_packet_next < 2 && !slot_done(0))
+        tick();
+      if (cand_packet_next < 2)
+        fail("the case ended before its second list packet: no candidate hold-off");
+      hold_phase();
+    end
     while (!slot_done(0))
       tick();
     if (figures)
@@ -843,6 +890,18 @@ module ardrossan_tb;
     ready_mode[0] = READY_NONE;
     repeat (2)
       tick();
+
+    // The reset falls right after the last beat of an 8x8 block of a
+    // candidate, with no further beat offered, so the current buffer's
+    // request registers still hold that beat when the logic leaves reset.
+    wait_start = cycle;
+    while (!(in_take && quad_end_taken)) begin
+      if (cycle - wait_start > BEATS_PER_BLOCK * (64 / LANES))
+        fail("no candidate pixel beat taken near the reset point");
+      tick();
+    end
+    src_enable = 1'b0;
+    tick();
     $display("cycle %0d: workload at ingress beat %0d, candidate beat %0d (valid %b), record %0d (valid %b); rst_n falls",
              cycle, src_index, cand_index, cand_valid, dec_index, dec_valid);
 
@@ -855,6 +914,7 @@ module ardrossan_tb;
     set_ready(READY_ALWAYS);
     rst_drive  = 1'b1;
     src_switch = 1'b1;
+    src_enable = 1'b1;
     while (!slot_done(1))
       tick();
     $display("%0d ingress beats were taken while rst_n was low, up to the edge that reset the logic", early_beats);
@@ -896,6 +956,9 @@ module ardrossan_tb;
       tick();
     end
     done_cycle = cycle;
+    if (done_cycle - start_cycle != MBIST_CYCLES)
+      fail($sformatf("mbist_done rose %0d cycles after the reset release, the design gives %0d",
+                     done_cycle - start_cycle, MBIST_CYCLES));
 
     repeat (20) begin
       tick();
@@ -950,6 +1013,7 @@ module ardrossan_tb;
       "stalls":      run_replay("stalls", 1'b1, 1'b0);
       "config":      run_replay("config", 1'b0, 1'b0);
       "edges":       run_replay("edges", 1'b0, 1'b0);
+      "neighbours":  run_replay("neighbours", 1'b0, 1'b0);
       "reset":       run_reset();
       "mbist":       run_mbist("");
       "mbist_fault": begin

@@ -28,10 +28,15 @@ module fakeram_256x128 (
   // ------------------------------------------------------------------------
 
   // +mbist_fault=NAME plants a stuck-at-1 on bit 0 of word 37 when NAME is
-  // this instance's path or a dotted suffix of it.
-  string path;
-  string fault_name;
-  bit    fault_planted;
+  // this instance's path or a dotted suffix of it. +mbist_fault_kind=0 makes
+  // it a stuck-at-0, and +mbist_fault_word=N and +mbist_fault_bit=N move it.
+  string      path;
+  string      fault_name;
+  bit         fault_planted;
+  int         fault_kind;
+  int         fault_word;
+  int         fault_bit;
+  reg [127:0] fault_mask;
 
   initial begin
     path          = $sformatf("%m");
@@ -43,8 +48,19 @@ module fakeram_256x128 (
                           || path[path.len() - fault_name.len() - 1] == ".";
       end
     end
-    if (fault_planted)
-      $display("%m: stuck-at-1 planted on bit 0 of word %0d", FAULT_WORD);
+    if (!$value$plusargs("mbist_fault_kind=%d", fault_kind))
+      fault_kind = 1;
+    if (!$value$plusargs("mbist_fault_word=%d", fault_word))
+      fault_word = FAULT_WORD;
+    if (!$value$plusargs("mbist_fault_bit=%d", fault_bit))
+      fault_bit = 0;
+    fault_mask = '0;
+    if (fault_planted) begin
+      fault_word = fault_word % 256;
+      fault_bit  = fault_bit % 128;
+      fault_mask[fault_bit] = 1'b1;
+      $display("%m: stuck-at-%0d planted on bit %0d of word %0d", fault_kind != 0, fault_bit, fault_word);
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -54,7 +70,10 @@ module fakeram_256x128 (
   // Read before write on the same edge, and the output holds while idle.
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in] | {127'd0, fault_planted && addr_in == FAULT_WORD};
+      if (fault_planted && addr_in == fault_word[7:0])
+        rd_out <= fault_kind != 0 ? mem[addr_in] | fault_mask : mem[addr_in] & ~fault_mask;
+      else
+        rd_out <= mem[addr_in];
       if (we_in)
         mem[addr_in] <= wd_in;
     end
