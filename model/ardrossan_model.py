@@ -71,7 +71,7 @@ for address in ADDR_VAR:
 
 
 class ModelError(Exception):
-    """Input outside the contract, or a read of state that was never written."""
+    """Input outside the specification, or a read of state that was never written."""
 
 
 # ---------------------------------------------------------------- field helpers
