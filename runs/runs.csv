@@ -14,3 +14,4 @@ place_seed4,2026-12-21,87cafd6,6_detail,-75.2,-5201.4,-9.4,0,not run,11820.3,54.
 place_equivalence,2026-12-21,cfa906a,6_detail,-86.6,-17484.8,-8.8,0,not run,11637.4,54.16,55.46
 place_held_scan_tree,2026-12-21,cfa906a,6_detail,-84.0,-7069.6,not kept,0,not run,not kept,54.47,55.66
 place_free_scan_tree,2026-12-21,5ef83df,6_detail,6.0,0.0,-8.0,0,not run,12005.1,54.47,56.04
+place_rtl_19bc597,2026-12-21,5ef83df,6_detail,6.0,0.0,-8.0,0,not run,12005.1,54.47,56.04
