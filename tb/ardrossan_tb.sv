@@ -27,6 +27,9 @@ module ardrossan_tb;
   localparam int MBIST_LIMIT    = 16000;
   localparam int MBIST_CYCLES   = 2572;
   localparam int HOLD_AFTER     = 300;
+  localparam int SWEEP_FIRST    = 30;
+  localparam int SWEEP_SPAN     = 46;
+  localparam int SWEEP_STRIDE   = 12;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -146,6 +149,8 @@ module ardrossan_tb;
   bit          src_enable;
   bit          src_gaps;
   bit          src_switch;
+  bit          src_sweep;
+  int          sweep_phase;
   bit          offering;
   bit          in_take;
   int          gap_left;
@@ -156,6 +161,7 @@ module ardrossan_tb;
   int          headers_seen;
   int          last_pixels_seen;
   bit          quad_end_taken;
+  bit          sb_end_taken;
   int          header_cycle     [MAX_SB];
   int          last_pixel_cycle [MAX_SB];
 
@@ -226,6 +232,14 @@ module ardrossan_tb;
     if (slot == 0)
       return cand0[index];
     return cand1[index];
+  endfunction
+
+  // Idle cycles before the first beat after a superblock, so that the next
+  // header meets the above-row write-back of that superblock at a different
+  // point in each gap. The stride spreads the early gaps over the window and
+  // the phase picks even or odd offsets.
+  function automatic int sweep_gap(input int gap);
+    return SWEEP_FIRST + (gap * SWEEP_STRIDE + sweep_phase) % SWEEP_SPAN;
   endfunction
 
   function automatic int fault_bit(input string name);
@@ -395,6 +409,7 @@ module ardrossan_tb;
 
   task automatic note_ingress(input logic [143:0] beat);
     quad_end_taken = 1'b0;
+    sb_end_taken   = 1'b0;
     if (sb_remaining == 0) begin
       if (beat[129:128] == KIND_HEADER) begin
         if (headers_seen < MAX_SB)
@@ -409,6 +424,7 @@ module ardrossan_tb;
                        && SB_PIXEL_BEATS - sb_remaining >= BEATS_PER_BLOCK;
       sb_remaining--;
       if (sb_remaining == 0) begin
+        sb_end_taken = 1'b1;
         if (last_pixels_seen < MAX_SB)
           last_pixel_cycle[last_pixels_seen] = cycle;
         last_pixels_seen++;
@@ -464,6 +480,8 @@ module ardrossan_tb;
         else if (draw[7:6] == 2'd0)
           gap_left = 1 + int'(draw[9:8]);
       end
+      if (src_sweep && sb_end_taken)
+        gap_left = sweep_gap(last_pixels_seen - 1);
     end
 
     // reset pin and the window in which the block is in reset: the pin is
@@ -665,6 +683,8 @@ module ardrossan_tb;
     src_enable       = 1'b0;
     src_gaps         = 1'b0;
     src_switch       = 1'b0;
+    src_sweep        = 1'b0;
+    sweep_phase      = 0;
     offering         = 1'b0;
     in_take          = 1'b0;
     gap_left         = 0;
@@ -673,6 +693,7 @@ module ardrossan_tb;
     headers_seen     = 0;
     last_pixels_seen = 0;
     quad_end_taken   = 1'b0;
+    sb_end_taken     = 1'b0;
     check_slot       = 0;
     check_switch     = 1'b0;
     cand_index       = 0;
@@ -838,8 +859,9 @@ module ardrossan_tb;
     ready_hold[1] = 1'b0;
   endtask
 
-  task automatic run_replay(input string name, input bit stalls, input bit figures);
+  task automatic run_replay(input string name, input bit stalls, input bit figures, input bit sweep);
     load_case(0, name);
+    src_sweep = sweep;
     cycle_limit = 20000 + beat_count[0] * (32 / LANES) * (stalls ? 4 : 1);
     if (stalls) begin
       set_ready(READY_RANDOM);
@@ -1009,11 +1031,14 @@ module ardrossan_tb;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":    run_replay("workload", 1'b0, 1'b1);
-      "stalls":      run_replay("stalls", 1'b1, 1'b0);
-      "config":      run_replay("config", 1'b0, 1'b0);
-      "edges":       run_replay("edges", 1'b0, 1'b0);
-      "neighbours":  run_replay("neighbours", 1'b0, 1'b0);
+      "workload":    run_replay("workload", 1'b0, 1'b1, 1'b0);
+      "stalls":      run_replay("stalls", 1'b1, 1'b0, 1'b0);
+      "config":      run_replay("config", 1'b0, 1'b0, 1'b0);
+      "edges":       run_replay("edges", 1'b0, 1'b0, 1'b1);
+      "neighbours":  begin
+        sweep_phase = 1;
+        run_replay("neighbours", 1'b0, 1'b0, 1'b1);
+      end
       "reset":       run_reset();
       "mbist":       run_mbist("");
       "mbist_fault": begin
