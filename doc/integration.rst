@@ -83,5 +83,7 @@ only an inverted output, so each chain inverts once per flop.
 
 The block's supply pins are its M7 straps. The drop analysis feeds each rail
 where the pipe's grid lands on those straps, and assumes that the pipe's grid
-holds the straps at the nominal supply there. The pipe's own drop comes on top
+holds the straps at the nominal supply there. The pipe's M8 straps are taken
+to cross the block 50 um apart and to land on every M7 strap at y = 19.1, 69.1
+and 119.1 um from the block's south edge. The pipe's own drop comes on top
 of the block's, so the pipe must keep its share of the 2% budget above M7.
