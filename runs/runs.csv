@@ -15,3 +15,8 @@ place_equivalence,2026-12-21,cfa906a,6_detail,-86.6,-17484.8,-8.8,0,not run,1163
 place_held_scan_tree,2026-12-21,cfa906a,6_detail,-84.0,-7069.6,not kept,0,not run,not kept,54.47,55.66
 place_free_scan_tree,2026-12-21,5ef83df,6_detail,6.0,0.0,-8.0,0,not run,12005.1,54.47,56.04
 place_rtl_19bc597,2026-12-21,5ef83df,6_detail,6.0,0.0,-8.0,0,not run,12005.1,54.47,56.04
+cts_macro_nearest_register,2026-12-21,42ea3f7 (trial change),7_cts,2.1,0.0,9.6,not run,not run,not kept,54.47,not kept
+cts_macro_read_register_leaf,2026-12-21,42ea3f7 (trial change),7_cts,1.7,0.0,9.3,not run,not run,not kept,54.47,not kept
+cts_macro_own_buffer,2026-12-21,42ea3f7,7_cts,0.9,0.0,9.3,not run,not run,12532.4,54.47,58.50
+route_shares_stock,2026-12-21,2863fab (trial change),8_route_global,13.3,0.0,11.6,82,not run,not kept,54.47,not kept
+route_shares_final,2026-12-21,2863fab,9_route,33.9,0.0,9.3,0,0,12705.6,54.47,59.31
