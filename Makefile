@@ -7,6 +7,7 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
+PNR          ?= $(LAYPNR)
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 FLOW_DIR     ?= build/flow
@@ -102,5 +103,8 @@ picture: $(FLOW_DIR)/6_detail.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Clock tree, routing, GDS and hand-off views
+include flow/backend.mk
 
 FORCE:
