@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Layout flow from the synthesized netlist to placement
+# Layout flow from the synthesized netlist to hand-off
 # ============================================================================
 
 # Tool commands and the synthesized netlist and SDC
