@@ -15,6 +15,9 @@ LAYPNR  ?= laypnr
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
+# the layout tool under the name that the Makefile and flow fragments use
+PNR     ?= $(LAYPNR)
+
 # ---------------------------------------------------------------- kit libraries
 
 # The kit ships most Liberty files compressed; the tools get plain copies
