@@ -7,7 +7,8 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
-PNR          ?= $(LAYPNR)
+.DEFAULT_GOAL := detail
+
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 FLOW_DIR     ?= build/flow
@@ -106,5 +107,20 @@ clean-flow:
 
 # Clock tree, routing, GDS and hand-off views
 include flow/backend.mk
+
+# Scan shift and four-state checks
+include scripts/checks.mk
+
+# ---------------------------------------------------------------- project
+
+.PHONY: ci cases
+
+# the checks that run on every landing
+ci:
+	bash scripts/ci.sh
+
+# testbench cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py
 
 FORCE:
