@@ -33,14 +33,14 @@ last result of that test or run, with the commit that gave it.
      - Shadow set per stream, active set per superblock parity, copied at the
        header.
      - Bench run ``test=config`` against the model.
-     - not run
+     - passed (abc436d)
    * - R2
      - A ready input registered at its pin is seen a cycle late, so a record
        is taken twice or lost.
      - serious
      - ``cand_ready`` and ``dec_ready`` load the output registers directly.
      - Bench runs ``test=stalls`` with random ready on both egresses.
-     - not run
+     - passed (abc436d)
    * - R3
      - At 16 lanes the tail updates of one candidate overlap the first reads
        of the next on one single-port best store.
@@ -49,7 +49,7 @@ last result of that test or run, with the commit that gave it.
        32x32 and 64x64 accumulators are kept per candidate parity.
      - Assertion ``best_store_single_access`` in the tree selector, and the
        workload run against the model at 16 lanes.
-     - not run
+     - passed, assertion held in every run in the four-state simulator (abc436d)
    * - R4
      - Static test pins registered and stitched into chains lose shift or the
        bypass select.
@@ -57,7 +57,7 @@ last result of that test or run, with the commit that gave it.
      - The three static pins drive buffer trees straight to their loads.
      - Scan shift simulation of every chain on the routed netlist; capture
        mode timed with ``test_mode`` at 1.
-     - not built
+     - scan shift passed on the stitched placed netlist; routed netlist and capture timing open
    * - R5
      - In the last superblock row of an 8K or 4K frame the plan could send a
        partition that VP9 cannot code.
@@ -66,14 +66,14 @@ last result of that test or run, with the commit that gave it.
        record for a block wholly outside.
      - Bench run ``test=edges`` (rows at 4,320 and 2,160 lines, a right edge)
        against the model.
-     - not run
+     - passed (abc436d)
    * - R6
      - At 12 lanes a beat's rows split across cycles, which the per-8x8
        reduction cannot do.
      - minor
      - LANES is 8 or 16.
      - First synthesis at 16 lanes and the choice recorded in the runs.
-     - not run
+     - done: 62,492 cells at 16 lanes, 60,956 at 8, LANES = 8
    * - R7
      - Ten macro columns leave too little width for channels of 14 um, which
        short rows need for taps.
@@ -81,7 +81,7 @@ last result of that test or run, with the commit that gave it.
      - Taps placed by script in every row segment, channels sized from their
        wrappers, logic in the south band.
      - Floorplan check and the early tap check on the placed design.
-     - not run
+     - placement: checks passed, see runs table
    * - R8
      - Sizing the outline to exactly 54% leaves no room for taps and hold
        buffers, and the stage of the count was not stated.
@@ -89,7 +89,7 @@ last result of that test or run, with the commit that gave it.
      - 54% is counted after scan insertion, taps included, before the clock
        tree; later growth is reported.
      - Utilization in the runs table at placement and after routing.
-     - not run
+     - placement: 54.47% placed, 56.04% after repair; routing open
 
 2 Later cases
 =============
@@ -116,7 +116,7 @@ specification, and the status names the test that shows it.
        bottom-up decision has no inner dependency.
      - Bench runs ``test=workload`` and ``test=edges`` against the model,
        with non-zero partition costs in every context.
-     - not run
+     - passed (abc436d)
    * - L2
      - At the bottom of a 2,160-line frame the plan forbade partitions whose
        lower half still starts inside the frame.
@@ -125,11 +125,22 @@ specification, and the status names the test that shows it.
        frame; outside 8x8 blocks count as zero and wholly outside parts cost
        nothing.
      - Bench run ``test=edges`` (superblock row 33 of a 2,160-line frame).
-     - not run
+     - passed (abc436d)
    * - L3
      - MBIST started from a mode pin whose change is never timed.
      - serious
      - ``mbist_en`` changes only in reset; the self-test starts at the release
        of the internal reset, and leaving it takes another reset.
      - Bench runs ``test=mbist`` and ``test=mbist_fault``.
-     - not run
+     - passed (abc436d)
+   * - L4
+     - The plan reads a superblock's above row at its header. In a frame one
+       superblock wide the superblock above is the previous one of the same
+       stream, whose write-back comes after that header, so the list would
+       see the row before it.
+     - serious
+     - A list always sees the previous superblock's write-back: the above
+       row is taken from the write-back when the two meet.
+     - Bench run ``test=edges`` (a 64-pixel-wide frame of three superblock
+       rows) against the model, and the model's own test of that case.
+     - passed (abc436d)
