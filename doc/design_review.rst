@@ -94,7 +94,7 @@ last result of that test or run, with the commit that gave it.
 2 Later cases
 =============
 
-A second reading of the plan raised the cases below. Each is settled in the
+Later readings of the plan raised the cases below. Each is settled in the
 specification, and the status names the test that shows it.
 
 .. list-table::
