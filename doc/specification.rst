@@ -247,8 +247,28 @@ fakeram7_256x32      8.36 x 42.00    11.36 x 45.00    3      1,534
 Total                                                 17     15,614
 ===================  ==============  ===============  =====  ===============
 
-The outline that the measured cell area gives is stated in the README and in
-the runs table, and becomes a locked goal at RTL freeze.
+The flow measures the standard-cell area from the synthesized netlist with
+every flop counted as its scan twin, adds the tap cells, and sizes the core
+from it. For the RTL of the placement record ``place_rtl_19bc597`` the figures
+below result.
+
+=============================================  =============
+Quantity                                       Value
+=============================================  =============
+Standard cells, scan flops counted (um2)       11,396.4
+Tap cells (um2)                                205.6
+Cells over 0.54 (um2)                          21,485
+Macros with halos (um2)                        15,613.7
+Core area (um2)                                37,099
+Core height, 504 rows of 0.27 um (um)          136.08
+Core width, twice the height (um)              272.16
+Die, with 2.16 um east and west and            276.48 x 138.24
+1.08 um north and south (um)
+=============================================  =============
+
+The cell area is 1.8 times the 6,500 um2 of the first estimate, so the strips
+and the south band are wider than first planned. The outline becomes a locked
+goal at RTL freeze.
 
 5.2 Macro placement
 -------------------
