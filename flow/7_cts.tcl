@@ -14,6 +14,32 @@ set block      [ord::get_db_block]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
+# ---------------------------------------------------------------- port buffers
+
+# Placement repair rebuilt a few input cones so that the port drives a gate
+# straight. Each such port gets a buffer of its own again, held from later
+# repairs, so that the pin sees one known load; a port into registers alone
+# needs none.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_port || $net eq "NULL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        puts "buffered input [$bterm getName]"
+    }
+}
+
 # ---------------------------------------------------------------- macro clock pins
 
 # Registers that a macro's read data reaches through at most three gates

@@ -56,6 +56,7 @@ proc report_corners {title} {
 # ---------------------------------------------------------------- 7 clock tree
 
 set clock_port          clk
+set port_buffer_cell    BUFx4_ASAP7_75t_R
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew      30
@@ -73,12 +74,13 @@ set setup_margin        5
 # Share of each layer's tracks held back from global routing. The lane
 # outputs, the west egress and the gated clock roots cross the south band at
 # the mouth of the first grid channel (x = 88 um), where 0.5 on M2 and 0.25 on
-# M4 left 82 tracks of horizontal overflow; the shares below route it with
-# none. M6 carries the double-spaced clock trunk, so it keeps the least back.
+# M4 left 82 tracks of horizontal overflow, and the mouth between the current
+# buffers (x = 67 um) kept one edge over at 0.3 and 0.1. M6 carries the
+# double-spaced clock trunk, so it keeps the least back.
 set layer_adjustments {
-    M2 0.30
+    M2 0.25
     M3 0.25
-    M4 0.10
+    M4 0.05
     M5 0.10
     M6 0.05
     M7 0.15
