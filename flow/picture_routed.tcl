@@ -25,4 +25,4 @@ foreach layer {M1 M8 M9 V0 V1 V7 V8} {
 foreach kind {Power Ground} {
     lappend options -display_option [list "Nets/$kind" false]
 }
-save_image -width 1100 {*}$options $picture_file
+save_image -width 800 {*}$options $picture_file
