@@ -66,7 +66,7 @@ set clock_ndr_layers    M5-M6
 
 # Hold is repaired to this margin at both corners; the fakeram inputs need
 # 50 ps of hold themselves, which the Liberty checks carry
-set hold_margin         10
+set hold_margin         15
 set setup_margin        5
 
 # ---------------------------------------------------------------- 8 global route
