@@ -7,10 +7,15 @@ include = "signoff/ardrossan.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A finished layout can be copied aside and judged there with -D layout=DIR
+[vars]
+netlist = "build/synth"
+layout  = "build/flow"
+
 [files]
-synth = "build/synth/ardrossan.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$netlist/ardrossan.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------- modes
 
