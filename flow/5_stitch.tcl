@@ -236,9 +236,9 @@ proc buffer_tree {port} {
         set next {}
         set index 0
         foreach group [split_loads $loads] {
-            set name "${port}_tree_${level}_$index"
-            set buffer [odb::dbInst_create $::block $master $name]
-            set buffer_net [odb::dbNet_create $::block $name]
+            # A cell and a net of one name stop netlist readers, so they differ.
+            set buffer [odb::dbInst_create $::block $master "${port}_buffer_${level}_$index"]
+            set buffer_net [odb::dbNet_create $::block "${port}_tree_${level}_$index"]
             [$buffer findITerm Y] connect $buffer_net
             set sum_x 0
             set sum_y 0
