@@ -20,3 +20,5 @@ cts_macro_read_register_leaf,2026-12-21,42ea3f7 (trial change),7_cts,1.7,0.0,9.3
 cts_macro_own_buffer,2026-12-21,42ea3f7,7_cts,0.9,0.0,9.3,not run,not run,12532.4,54.47,58.50
 route_shares_stock,2026-12-21,2863fab (trial change),8_route_global,13.3,0.0,11.6,82,not run,not kept,54.47,not kept
 route_shares_final,2026-12-21,2863fab,9_route,33.9,0.0,9.3,0,0,12705.6,54.47,59.31
+backend_signoff_first,2026-12-21,031a09a,final (sign-off),44.5,0.0,3.2,0,0,12705.6,54.47,59.31
+backend_signoff_hold15,2026-12-21,88c1140,final (sign-off),53.2,0.0,5.5,0,0,12941.5,54.47,60.41
