@@ -27,10 +27,13 @@ Shares M2 / M3 / M4 / M5 / M6 / M7         First route          After repair
 0.40 / 0.25 / 0.15 / 0.15 / 0.15 / 0.15    26 on 26 edges       19 on 18 edges
 0.40 / 0.25 / 0.15 / 0.10 / 0.05 / 0.15    14 on 14 edges       11 on 11 edges
 0.30 / 0.25 / 0.10 / 0.10 / 0.05 / 0.15    0                    0
+0.25 / 0.25 / 0.05 / 0.10 / 0.05 / 0.15    0                    0
 =========================================  ===================  ==================
 
-More router rounds changed nothing at 0.40 on M2. With the last set, M2 is 21%
-used and M4 34%, and the tightest gcells lie over current buffer 0 on M6.
+More router rounds changed nothing at 0.40 on M2. The last set was needed once
+the two port buffers of run backend_signoff were added: at 0.30 and 0.10, one
+horizontal edge at the mouth between the current buffers (x = 67 um, y = 50 um)
+stayed one track over. The tightest gcells lie over current buffer 0 on M6.
 
 3 Non-default rule
 ==================
@@ -49,7 +52,8 @@ routes the repaired placement afresh, which gave no overflow.
 4 Result
 ========
 
-The table gives the final run, with the last shares and the spaced rule.
+The table gives the run with the fourth set of shares and the spaced rule;
+run backend_signoff has the figures of the last set.
 
 =============================  ===========  ===========
 Figure                         SS           FF
