@@ -19,7 +19,7 @@ export HANDOFF_DIR
 KIT_DIR        = $(FLOW_HOME)/platforms/asap7
 BACKEND_COMMON = flow/settings.tcl flow/settings_backend.tcl flow/run.tcl $(FLOW_SDC)
 
-backend_run = FLOW_SCRIPT=$(1) $(LAYPNR) flow/run.tcl < /dev/null > $(LOGS)/$(2).log 2>&1 \
+backend_run = FLOW_SCRIPT=$(1) $(PNR) flow/run.tcl < /dev/null > $(LOGS)/$(2).log 2>&1 \
     || { tail -n 30 $(LOGS)/$(2).log; echo "$(2) failed, log in $(LOGS)/$(2).log"; exit 1; }
 
 .PHONY: cts route eco finish gds handoff picture-routed FORCE
@@ -85,7 +85,7 @@ $(HANDOFF_DIR)/handoff.stamp: $(FLOW_DIR)/final.odb $(LIB_TYPICAL) FORCE
 $(HANDOFF_DIR)/ardrossan.lef: $(HANDOFF_DIR)/handoff.stamp $(FLOW_DIR)/final.gds
 	@for corner in slow typical fast; do \
 	    echo "views $$corner"; \
-	    HANDOFF_CORNER=$$corner FLOW_SCRIPT=flow/handoff.tcl $(LAYPNR) flow/run.tcl \
+	    HANDOFF_CORNER=$$corner FLOW_SCRIPT=flow/handoff.tcl $(PNR) flow/run.tcl \
 	        < /dev/null > $(LOGS)/handoff_$$corner.log 2>&1 \
 	        || { tail -n 30 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
