@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ============================================================================
+# timing_session.py
+# Timing session on the sign-off's parasitics, one corner
+# ============================================================================
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SESSION = ROOT / "scripts" / "timing_session.tcl"
+
+
+def signoff_inputs(script):
+    """Liberty files and SPEF that the sign-off's session of this corner read."""
+    text = Path(script).read_text()
+    libraries = re.search(r"^set ::so::libs \[list (.*)\]$", text, re.M)
+    spef = re.search(r'^set ::so::spef "(.*)"$', text, re.M)
+    if not libraries or not spef:
+        raise SystemExit(f"{script}: no Liberty list or SPEF")
+    return re.findall(r'"([^"]+)"', libraries.group(1)), spef.group(1)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_layout(signoff, def_file):
+    """The sign-off must have judged this very layout, or its SPEF belongs to another."""
+    report = Path(signoff) / "report.json"
+    if not report.is_file():
+        raise SystemExit(f"no {report}: the sign-off run is missing or unfinished")
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    judged = [digest for name, digest in inputs.items() if name.endswith("final.def")]
+    if len(judged) != 1:
+        raise SystemExit(f"{report} names {len(judged)} final DEFs, so the layout it judged is unknown")
+    if sha256(def_file) != judged[0]:
+        raise SystemExit(f"{def_file} is not the layout that {signoff} judged: run sign-off on it first")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Own timing session on the sign-off's SPEF")
+    parser.add_argument("--signoff", required=True, help="sign-off run folder")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--netlist", required=True, help="routed netlist")
+    parser.add_argument("--def", dest="def_file", help="routed DEF; default: final.def beside the netlist")
+    parser.add_argument("--out", required=True, help="table to write")
+    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    start = time.monotonic()
+    def_file = args.def_file or str(Path(args.netlist).with_name("final.def"))
+    check_layout(args.signoff, def_file)
+    script = Path(args.signoff) / "timing" / args.mode / args.corner / "sta.tcl"
+    if not script.is_file():
+        raise SystemExit(f"no sign-off session for {args.mode} at {args.corner} ({script})")
+    libraries, spef = signoff_inputs(script)
+
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    partial = out.with_suffix(".part")
+    environment = dict(os.environ, SESSION_ROOT=str(ROOT), SESSION_NETLIST=str(Path(args.netlist).resolve()),
+                       SESSION_LIBS="\n".join(libraries), SESSION_SPEF=spef, SESSION_MODE=args.mode,
+                       SESSION_OUT=str(partial.resolve()),
+                       SESSION_PATHS=str(out.with_suffix(".paths.rpt").resolve()))
+    log = out.with_suffix(".log")
+    with open(log, "w") as handle:
+        status = subprocess.run([args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads),
+                                 "-exit", str(SESSION)], stdout=handle, stderr=subprocess.STDOUT,
+                                env=environment, cwd=out.parent).returncode
+    lines = partial.read_text().splitlines() if partial.is_file() else []
+    if status != 0 or not lines or lines[-1] != "end":
+        print("\n".join(log.read_text().splitlines()[-15:]))
+        raise SystemExit(f"timing session for {args.corner} failed (status {status}, log {log})")
+    partial.replace(out)
+    print(f"{args.mode} {args.corner}: {spef} on {args.netlist}, {time.monotonic() - start:.0f} s, log {log}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
