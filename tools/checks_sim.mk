@@ -1,6 +1,6 @@
 # ============================================================================
 # checks_sim.mk
-# Simulator commands for the scan and four-state checks
+# Simulator commands for the scan, four-state and self-test checks
 # ============================================================================
 
 POPPY       ?= poppy
