@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Scan shift and four-state simulation checks
+# Scan shift, four-state and the project's own sign-off checks
 # ============================================================================
 
 CHECKS_SIM_MK ?= tools/checks_sim.mk
@@ -72,3 +72,137 @@ xcheck-bad:
 	@grep -E "FAIL" $(CHECK_DIR)/xcheck_bad/check.log
 	@grep -q "^XCHECK FAILED" $(CHECK_DIR)/xcheck_bad/check.log
 	@echo "missing reset detected as expected"
+
+# ---------------------------------------------------------------- own sign-off checks
+
+# Targets that the sign-off command does not measure, on the routed layout and
+# the sign-off run that judged it. Each NAME-bad target feeds its check a bad
+# input and passes only when the check fails on it.
+OPENROAD      ?= openroad
+FINAL_NETLIST ?= $(BUILD)/flow/final.v
+FINAL_DEF     ?= $(dir $(FINAL_NETLIST))final.def
+FINAL_CHAINS  ?= $(dir $(FINAL_NETLIST))scan_chains.txt
+PLACED_DEF    ?= $(BUILD)/flow/5_stitch.def
+REPAIRED_DEF  ?= $(BUILD)/flow/6_detail.def
+FLOW_SUMMARY  ?= $(BUILD)/flow/reports/summary.txt
+SIGNOFF_DIR   ?= $(BUILD)/signoff/ardrossan
+SLOW_CORNER   ?= SS
+CORNERS       ?= SS TT FF
+TIMING_DIR    ?= $(CHECK_DIR)/timing
+OWN_DIR       ?= $(CHECK_DIR)/own
+MBIST_FAULT   ?= u_tree.u_grid.u_bank_s1_q2.u_ram
+
+OWN_CHECKS     = macro-slack slvt utilization clock mbist-netlist scan-shift-final xcheck-rtl xcheck-final
+OWN_CHECKS_BAD = macro-slack-bad slvt-bad utilization-bad clock-bad mbist-netlist-bad
+TIMING_TABLES  = $(CORNERS:%=$(TIMING_DIR)/%.tsv)
+MBIST_NETLIST  = $(PYTHON) scripts/mbist_netlist.py --sim "$(SIM_GATE_CMD)" --cell-models $(CELL_MODELS) \
+                   --models $(SIM_MODELS) --fault $(MBIST_FAULT)
+
+# bad_case(name, command, pattern): the command must fail and print the pattern
+bad_case = mkdir -p $(OWN_DIR); \
+    if $(2) > $(OWN_DIR)/$(1).log 2>&1; then \
+        cat $(OWN_DIR)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi; \
+    grep -E "FAIL" $(OWN_DIR)/$(1).log; \
+    grep -qE "$(3)" $(OWN_DIR)/$(1).log || { cat $(OWN_DIR)/$(1).log; echo "$(1): failed for another reason"; exit 1; }; \
+    echo "$(1): bad input rejected as expected"
+
+.PHONY: own-checks own-checks-bad timing-sessions macro-slack macro-slack-bad slvt slvt-bad \
+        utilization utilization-bad clock clock-bad mbist-netlist mbist-netlist-bad scan-shift-final xcheck-final
+
+# Every check runs, whatever the others give; the table lists each with its time
+own-checks own-checks-bad:
+	@mkdir -p $(OWN_DIR)
+	@$(MAKE) --no-print-directory -j 3 timing-sessions > $(OWN_DIR)/timing-sessions.log 2>&1 \
+	    || { tail -n 20 $(OWN_DIR)/timing-sessions.log; echo "timing sessions failed"; }
+	@status=0; \
+	for target in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_CHECKS_BAD)); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target > $(OWN_DIR)/$$target.out 2>&1; then result=pass; \
+	    else result=FAIL; status=1; fi; \
+	    printf "%-18s %-4s %5d s   %s\n" $$target $$result $$(( $$(date +%s) - start )) $(OWN_DIR)/$$target.out; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- timing sessions
+
+timing-sessions: $(TIMING_TABLES)
+
+# The recipe always runs; the script reuses a table whose inputs are unchanged.
+# No prerequisite names a flow product, so that a check never restarts the flow.
+$(TIMING_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
+	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $* --mode func \
+	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --out $@
+
+FORCE:
+
+$(SIGNOFF_DIR)/report.json:
+	@echo "no sign-off run in $(SIGNOFF_DIR): run sign-off on the routed layout first"; exit 1
+
+# ---------------------------------------------------------------- macro slack
+
+macro-slack: $(TIMING_DIR)/$(SLOW_CORNER).tsv
+	$(PYTHON) scripts/check_macro_slack.py --session $< \
+	    --signoff-table $(SIGNOFF_DIR)/timing/func/$(SLOW_CORNER)/sta.tsv
+
+# A copy of the table with the first macro output pin at 30 ps
+macro-slack-bad: $(TIMING_DIR)/$(SLOW_CORNER).tsv
+	@mkdir -p $(OWN_DIR)
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "macro_pin" && $$2 == "output" && !done { $$4 = "0.030000"; done = 1 } { print }' \
+	    $< > $(OWN_DIR)/macro_slack_bad.tsv
+	@$(call bad_case,macro-slack-bad,$(PYTHON) scripts/check_macro_slack.py --session $(OWN_DIR)/macro_slack_bad.tsv \
+	    --signoff-table $(SIGNOFF_DIR)/timing/func/$(SLOW_CORNER)/sta.tsv,pins under 50 ps +1 of)
+
+# ---------------------------------------------------------------- SLVT share
+
+slvt:
+	$(PYTHON) scripts/count_cells.py $(FINAL_NETLIST)
+
+# A copy of the netlist with every third logic cell moved to SLVT
+slvt-bad:
+	@mkdir -p $(OWN_DIR)
+	@awk '/^ +[A-Za-z0-9]+_ASAP7_75t_[RL] / && !/ (TAPCELL|FILLER|DECAP)/ { if (++count % 3 == 0) sub(/_ASAP7_75t_[RL] /, "_ASAP7_75t_SL ") } { print }' \
+	    $(FINAL_NETLIST) > $(OWN_DIR)/slvt_bad.v
+	@$(call bad_case,slvt-bad,$(PYTHON) scripts/count_cells.py $(OWN_DIR)/slvt_bad.v,SLVT share .*: FAIL)
+
+# ---------------------------------------------------------------- utilization
+
+utilization:
+	$(PYTHON) scripts/check_utilization.py --settings flow/settings.tcl --placed $(PLACED_DEF) \
+	    --repaired $(REPAIRED_DEF) --flow-summary $(FLOW_SUMMARY) --routed $(FINAL_DEF) \
+	    --signoff-report $(SIGNOFF_DIR)/report.json
+
+utilization-bad:
+	@$(call bad_case,utilization-bad,$(PYTHON) scripts/check_utilization.py --settings flow/settings.tcl \
+	    --placed tests/cases/utilization_bad/placed.def,FAIL +placed utilization)
+
+# ---------------------------------------------------------------- clock
+
+clock: $(TIMING_TABLES)
+	$(PYTHON) scripts/check_clock.py --mode func --signoff-report $(SIGNOFF_DIR)/report.json \
+	    $(foreach corner,$(CORNERS),$(corner)=$(TIMING_DIR)/$(corner).tsv)
+
+# A copy of the slow corner's table with the first macro clock pin 60 ps late
+clock-bad: $(TIMING_DIR)/$(SLOW_CORNER).tsv
+	@mkdir -p $(OWN_DIR)
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "arrival" && $$2 == "macro" && !done { $$4 += 0.060; $$5 += 0.060; done = 1 } { print }' \
+	    $< > $(OWN_DIR)/clock_bad.tsv
+	@$(call bad_case,clock-bad,$(PYTHON) scripts/check_clock.py --mode func $(SLOW_CORNER)=$(OWN_DIR)/clock_bad.tsv,\
+	    FAIL +$(SLOW_CORNER): .* ps from the mean register arrival)
+
+# ---------------------------------------------------------------- self-test on the netlist
+
+mbist-netlist:
+	$(MBIST_NETLIST) --work $(CHECK_DIR)/mbist_netlist $(FINAL_NETLIST)
+
+# The clean run gets the planted fault too, so it must fail
+mbist-netlist-bad:
+	@$(call bad_case,mbist-netlist-bad,$(MBIST_NETLIST) --plant-in-clean --work $(CHECK_DIR)/mbist_netlist_bad \
+	    $(FINAL_NETLIST),FAIL +mbist run did not pass)
+
+# ---------------------------------------------------------------- scan and four-state on the routed netlist
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) CHECK_DIR=$(CHECK_DIR)/final
+
+xcheck-final:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) CHECK_DIR=$(CHECK_DIR)/final
