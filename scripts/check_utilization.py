@@ -143,10 +143,11 @@ def main():
         print(f"  info  routed {routed['percent']:.2f} % "
               f"({routed['cells'] + routed['taps']:.1f} um2 of cells and taps over {routed['free']:.1f} um2)")
         if args.signoff_report:
-            report = json.loads(Path(args.signoff_report).read_text())
-            signoff_area = report["figures"].get("cell_area_um2")
+            report_path = Path(args.signoff_report)
+            report = json.loads(report_path.read_text()) if report_path.is_file() else {}
+            signoff_area = report.get("figures", {}).get("cell_area_um2")
             if signoff_area is None:
-                failures.append("sign-off report has no cell_area_um2")
+                failures.append(f"no cell_area_um2 in {report_path}: has sign-off run on this layout?")
             else:
                 agree = abs(signoff_area - routed["cells"]) < 0.5
                 print(f"  {'pass' if agree else 'FAIL':4}  routed cell area {routed['cells']:.1f} um2 "

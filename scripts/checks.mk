@@ -89,6 +89,7 @@ SIGNOFF_DIR   ?= $(BUILD)/signoff/ardrossan
 SLOW_CORNER   ?= SS
 CORNERS       ?= SS TT FF
 TIMING_DIR    ?= $(CHECK_DIR)/timing
+TIMING_THREADS ?= 2
 OWN_DIR       ?= $(CHECK_DIR)/own
 MBIST_FAULT   ?= u_tree.u_grid.u_bank_s1_q2.u_ram
 
@@ -109,7 +110,9 @@ bad_case = mkdir -p $(OWN_DIR); \
 .PHONY: own-checks own-checks-bad timing-sessions macro-slack macro-slack-bad slvt slvt-bad \
         utilization utilization-bad clock clock-bad mbist-netlist mbist-netlist-bad scan-shift-final xcheck-final
 
-# Every check runs, whatever the others give; the table lists each with its time
+# Every check runs, whatever the others give; the table lists each with its time.
+# The three corner sessions run side by side at TIMING_THREADS each, so that the
+# run stays within 8 threads.
 own-checks own-checks-bad:
 	@mkdir -p $(OWN_DIR)
 	@$(MAKE) --no-print-directory -j 3 timing-sessions > $(OWN_DIR)/timing-sessions.log 2>&1 \
@@ -131,7 +134,7 @@ timing-sessions: $(TIMING_TABLES)
 # No prerequisite names a flow product, so that a check never restarts the flow.
 $(TIMING_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
 	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $* --mode func \
-	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --out $@
+	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) --out $@
 
 FORCE:
 
