@@ -78,20 +78,20 @@ xcheck-bad:
 # Targets that the sign-off command does not measure, on the routed layout and
 # the sign-off run that judged it. Each NAME-bad target feeds its check a bad
 # input and passes only when the check fails on it.
-OPENROAD      ?= openroad
-FINAL_NETLIST ?= $(BUILD)/flow/final.v
-FINAL_DEF     ?= $(dir $(FINAL_NETLIST))final.def
-FINAL_CHAINS  ?= $(dir $(FINAL_NETLIST))scan_chains.txt
-PLACED_DEF    ?= $(BUILD)/flow/5_stitch.def
-REPAIRED_DEF  ?= $(BUILD)/flow/6_detail.def
-FLOW_SUMMARY  ?= $(BUILD)/flow/reports/summary.txt
-SIGNOFF_DIR   ?= $(BUILD)/signoff/ardrossan
-SLOW_CORNER   ?= SS
-CORNERS       ?= SS TT FF
-TIMING_DIR    ?= $(CHECK_DIR)/timing
+OPENROAD       ?= openroad
+FINAL_NETLIST  ?= $(BUILD)/flow/final.v
+FINAL_DEF      ?= $(dir $(FINAL_NETLIST))final.def
+FINAL_CHAINS   ?= $(dir $(FINAL_NETLIST))scan_chains.txt
+PLACED_DEF     ?= $(BUILD)/flow/5_stitch.def
+REPAIRED_DEF   ?= $(BUILD)/flow/6_detail.def
+FLOW_SUMMARY   ?= $(BUILD)/flow/reports/summary.txt
+SIGNOFF_DIR    ?= $(BUILD)/signoff/ardrossan
+SLOW_CORNER    ?= SS
+CORNERS        ?= SS TT FF
+TIMING_DIR     ?= $(CHECK_DIR)/timing
 TIMING_THREADS ?= 2
-OWN_DIR       ?= $(CHECK_DIR)/own
-MBIST_FAULT   ?= u_tree.u_grid.u_bank_s1_q2.u_ram
+OWN_DIR        ?= $(CHECK_DIR)/own
+MBIST_FAULT    ?= u_tree.u_grid.u_bank_s1_q2.u_ram
 
 OWN_CHECKS     = macro-slack slvt utilization clock mbist-netlist scan-shift-final xcheck-rtl xcheck-final
 OWN_CHECKS_BAD = macro-slack-bad slvt-bad utilization-bad clock-bad mbist-netlist-bad
