@@ -113,7 +113,7 @@ include scripts/checks.mk
 
 # ---------------------------------------------------------------- project
 
-.PHONY: ci cases
+.PHONY: ci cases signoff
 
 # the checks that run on every landing
 ci:
@@ -124,3 +124,14 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 FORCE:
+
+# Whole sign-off: the block from RTL to GDS, the sign-off command on it, then
+# the project's own checks. Both parts run even when the first one fails.
+SIGNOFF_JOBS ?= 8
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/ardrossan.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
