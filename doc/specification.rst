@@ -309,10 +309,15 @@ south edge. The north edge has no pins.
 
 The block has one clock, ``clk``, at 1.0 GHz in the functional, self-test and
 capture modes and 200 MHz in scan shift. Nothing is asynchronous. The clock
-enters on the south edge. A trunk runs west to east along the south band with
-branches up each channel, and the macro clock pins hang on the register tree,
-so a macro and the registers around it see the same latency. Clock tree wires
-use M5 and M6 at double width and spacing.
+enters on the south edge. The plan's tree is a trunk west to east along the
+south band with branches up each channel. The tree built today is the tree
+builder's own topology, bounded to 30 ps of skew, and the hand-placed trunk is
+an open item of the runs. The macro clock pins hang on the register tree: each
+macro gets a buffer of its own beside the leaf buffer of its nearest read
+register, so a macro and the registers that capture its data see about the
+same latency (4 ps before to 42 ps after the mean register at SS). Clock tree
+wires use M5 and M6 at double spacing. The kit's M5 and M6 have no wider wire
+rule, so double width is not available.
 
 Clock gates are instantiated through one wrapper around ICGx1_ASAP7_75t_R,
 with the test enable on ``scan_en``. They gate the lane pipeline, the tree
@@ -396,7 +401,8 @@ Routing            M1 to M7                                              sign-of
 
 Every read of a memory is registered in its read cycle behind at most two
 gates, and every memory input comes from a register through the collar
-multiplexer alone. The memory clock-to-output of 218 ps carries a 10% derate
+multiplexer alone. Because the flops have only an inverted output, synthesis
+builds that multiplexer as an AND-OR cell and an inverter. The memory clock-to-output of 218 ps carries a 10% derate
 (240 ps), and its 50 ps setup becomes 55 ps. A path from a memory to its read
 register then uses about 350 ps of the period, and a path from a register
 through the collar to a memory pin about 200 ps, which leaves the 50 ps margin
