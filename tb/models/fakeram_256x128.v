@@ -30,6 +30,9 @@ module fakeram_256x128 (
   // +mbist_fault=NAME plants a stuck-at-1 on bit 0 of word 37 when NAME is
   // this instance's path or a dotted suffix of it. +mbist_fault_kind=0 makes
   // it a stuck-at-0, and +mbist_fault_word=N and +mbist_fault_bit=N move it.
+  // A flattened netlist may join the hierarchy into one instance name behind
+  // a prefix (u_u_tree.u_grid.u_bank_s1_q2.u_ram), so an underscore before
+  // NAME also counts as a boundary.
   string      path;
   string      fault_name;
   bit         fault_planted;
@@ -45,7 +48,8 @@ module fakeram_256x128 (
       if (fault_name.len() > 0 && fault_name.len() <= path.len()) begin
         if (path.substr(path.len() - fault_name.len(), path.len() - 1) == fault_name)
           fault_planted = fault_name.len() == path.len()
-                          || path[path.len() - fault_name.len() - 1] == ".";
+                          || path[path.len() - fault_name.len() - 1] == "."
+                          || path[path.len() - fault_name.len() - 1] == "_";
       end
     end
     if (!$value$plusargs("mbist_fault_kind=%d", fault_kind))
