@@ -102,11 +102,15 @@ puts "disconnected [llength $macro_clock_pins] macro clock pins"
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
-    -apply_ndr none
+if {$clock_structure eq "trunk"} {
+    source [file join [file dirname [info script]] 7_cts_trunk.tcl]
+} else {
+    clock_tree_synthesis \
+        -root_buf $clock_root_buffer \
+        -buf_list $clock_buffers \
+        -max_skew $clock_max_skew \
+        -apply_ndr none
+}
 
 # ---------------------------------------------------------------- macros onto leaf nets
 

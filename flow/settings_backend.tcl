@@ -64,6 +64,16 @@ set clock_wire_layer    M5
 set clock_ndr           clock_double
 set clock_ndr_layers    M5-M6
 
+# Tree structure: builder, the tree builder's own topology from the port, or
+# trunk, buffers placed along the south band with a branch under each channel
+# and band region and local trees below. CLOCK_STRUCTURE selects it for a trial.
+set clock_structure         [expr {[info exists ::env(CLOCK_STRUCTURE)] ? $::env(CLOCK_STRUCTURE) : "builder"}]
+set clock_trunk_buffer      BUFx12f_ASAP7_75t_L
+set clock_trunk_levels      2
+set clock_trunk_min_channel 1.0
+set clock_trunk_delay_buffer BUFx4_ASAP7_75t_L
+set clock_trunk_max_delay_stages 6
+
 # Hold is repaired to this margin at both corners; the fakeram inputs need
 # 50 ps of hold themselves, which the Liberty checks carry
 set hold_margin         15
