@@ -22,3 +22,6 @@ route_shares_stock,2026-12-21,2863fab (trial change),8_route_global,13.3,0.0,11.
 route_shares_final,2026-12-21,2863fab,9_route,33.9,0.0,9.3,0,0,12705.6,54.47,59.31
 backend_signoff_first,2026-12-21,031a09a,final (sign-off),44.5,0.0,3.2,0,0,12705.6,54.47,59.31
 backend_signoff_hold15,2026-12-21,88c1140,final (sign-off),53.2,0.0,5.5,0,0,12941.5,54.47,60.41
+cts_builder_reference,2026-12-21,8e16faa,8_route_global,27.4,0.0,13.5,0,not run,not read,54.47,not read
+cts_trunk_plain,2026-12-21,8e16faa (trial change),7_cts,1.2,0.0,-120.2,not run,not run,not read,54.47,not read
+cts_trunk_evened,2026-12-21,8e16faa,8_route_global,10.6,0.0,11.5,1,not run,not read,54.47,not read
