@@ -1,6 +1,6 @@
-===========================================
+==========================================================
 Run cts_trunk: south band trunk against the builder's tree
-===========================================
+==========================================================
 
 1 Setup
 =======
@@ -73,8 +73,10 @@ Design area after the tree (um2)            25,040        25,934
 The remaining spread of the trunk comes from the gated registers. A gate moved
 onto a trunk segment lands at one of a few discrete arrivals, and the 111
 gates added to the segments slow them after the branches were evened. The
-worst setup skew pairs a late gated register of the configuration words
-(453 ps) with an early ungated one.
+worst setup skew at SS is now on a clock gate's enable: the gate's clock pin
+sits on the trunk at 95 ps and the register that drives its enable is clocked
+at 381 ps, so the gate check loses that difference. The builder's tree pays
+the same kind of price (188 ps), but less.
 
 4 Decision
 ==========
