@@ -69,7 +69,15 @@ def main():
         raise SystemExit(f"no sign-off session for {args.mode} at {args.corner} ({script})")
     libraries, spef = signoff_inputs(script)
 
+    # a table from the same netlist, sign-off run and session script is kept
     out = Path(args.out)
+    inputs = "\t".join(["inputs", args.mode, args.corner, sha256(args.netlist),
+                        sha256(Path(args.signoff) / "report.json"), sha256(SESSION)])
+    if out.is_file():
+        with open(out) as handle:
+            if handle.readline().rstrip("\n") == inputs:
+                print(f"{args.mode} {args.corner}: {out} is up to date")
+                return 0
     out.parent.mkdir(parents=True, exist_ok=True)
     partial = out.with_suffix(".part")
     environment = dict(os.environ, SESSION_ROOT=str(ROOT), SESSION_NETLIST=str(Path(args.netlist).resolve()),
@@ -85,7 +93,8 @@ def main():
     if status != 0 or not lines or lines[-1] != "end":
         print("\n".join(log.read_text().splitlines()[-15:]))
         raise SystemExit(f"timing session for {args.corner} failed (status {status}, log {log})")
-    partial.replace(out)
+    out.write_text(inputs + "\n" + "\n".join(lines) + "\n")
+    partial.unlink()
     print(f"{args.mode} {args.corner}: {spef} on {args.netlist}, {time.monotonic() - start:.0f} s, log {log}")
     return 0
 
