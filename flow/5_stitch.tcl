@@ -12,6 +12,31 @@ read_db $flow_dir/4_place.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# A net left with its driver alone goes, and with it the cells that drove
+# only it: synthesis drives a tied output through buffers, which would
+# otherwise still drive the net of the port's old name.
+proc remove_dangling {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} {
+        return
+    }
+    if {![[lindex $iterms 0] isOutputSignal]} {
+        return
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dangling $input
+    }
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -88,6 +113,87 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     lappend chains [lmap item [concat $up $down] {lindex $item 0}]
 }
 
+# ---------------------------------------------------------------- chain ends
+
+# scan_out shows the last flop of its chain in every mode, so each chain ends
+# on a flop that the synchronous reset sets; a data flop would leave the port
+# unknown after reset. A flop counts as reset when a register of the reset
+# pipeline lies in the fan-in of its D pin, within a few gates.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+proc reset_in_cone {inst} {
+    set front [list [[$inst findITerm D] getNet]]
+    set seen {}
+    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            set driver [driver_inst $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            if {[string match u_reset.* [$driver getName]]} {
+                return 1
+            }
+            if {[[$driver getMaster] isSequential]} {
+                continue
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+# The reset flop nearest the end of each chain moves to its end. A chain
+# that holds none, a slice of pure datapath, borrows the reset flop nearest
+# its south end from the chain beside it.
+proc reset_position {chain} {
+    for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+        if {[reset_in_cone [lindex $chain $k]]} {
+            return $k
+        }
+    }
+    return -1
+}
+
+set count [llength $chains]
+for {set i 0} {$i < $count} {incr i} {
+    set chain [lindex $chains $i]
+    set position [reset_position $chain]
+    if {$position < 0} {
+        set j [expr {$i > 0 ? $i - 1 : $i + 1}]
+        set donor [lindex $chains $j]
+        set taken [reset_position [lreverse $donor]]
+        if {$taken < 0} {
+            error "no flop with a reset in chains $i and $j"
+        }
+        set taken [expr {[llength $donor] - 1 - $taken}]
+        set last [lindex $donor $taken]
+        lset chains $j [lreplace $donor $taken $taken]
+        lset chains $i [concat $chain [list $last]]
+        puts "Chain $i end: [$last getName], taken from chain $j"
+        continue
+    }
+    set last [lindex $chain $position]
+    lset chains $i [concat [lreplace $chain $position $position] [list $last]]
+    puts "Chain $i end: [$last getName], moved from [expr {[llength $chain] - 1 - $position}] places before the end"
+}
+
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -129,14 +235,7 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     set old_net [$out_bterm getNet]
     if {$old_net ne "NULL"} {
         $out_bterm disconnect
-        set iterms [$old_net getITerms]
-        if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
-            set tie [[lindex $iterms 0] getInst]
-            if {[regexp {^TIE} [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $old_net
-            }
-        }
+        remove_dangling $old_net
     }
     set out_name "scan_out\[$i\]"
     if {[$block findNet $out_name] ne "NULL"} {

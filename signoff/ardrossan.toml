@@ -117,3 +117,11 @@ sources.VSS = [
     ["M7", 263.360,  19.1], ["M7", 263.360,  69.1], ["M7", 263.360, 119.1],
     ["M7", 274.160,  19.1], ["M7", 274.160,  69.1], ["M7", 274.160, 119.1],
 ]
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_side[3]", "in_side[4]", "in_side[5]", "in_side[6]", "in_side[7]"]
+reason = "reserved sideband bits, which the interface says are ignored"
+
