@@ -267,8 +267,13 @@ Die, with 2.16 um east and west and            276.48 x 138.24
 =============================================  =============
 
 The cell area is 1.8 times the 6,500 um2 of the first estimate, so the strips
-and the south band are wider than first planned. The outline becomes a locked
-goal at RTL freeze.
+and the south band are wider than first planned.
+
+The RTL is frozen at its content of commit 19bc597. A later change of the RTL
+needs a reason from a report, a review or a failing test. With the frozen RTL
+the outline is a die of 276.48 um by 138.24 um (38,220.6 um2) around a core
+of 272.16 um by 136.08 um (37,035.5 um2), and this outline is the goal that
+joins the limits.
 
 5.2 Macro placement
 -------------------
