@@ -9,8 +9,8 @@ The DEF is read with the platform's KLayout technology, whose LEF list is
 relative to the DEF's folder: the LEF files are passed here with full paths
 instead, so that signal vias are kept wherever the DEF lies. Each standard
 cell takes its layout from the cell GDS files. A macro without a layout keeps
-the pin shapes and labels of its LEF, so that it stands as a black box whose
-pins are still drawn.
+only its outline and pin labels, so that it stands as a black box with no
+metal of its own.
 """
 
 import argparse
@@ -31,6 +31,20 @@ def parse_arguments() -> argparse.Namespace:
     parser.add_argument("--black-box", default="", help="regular expression of macros without a layout")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+def clear_pins(layout: db.Layout, cell: db.Cell, outline: str) -> None:
+    """Drop the LEF pin shapes of a black box, keeping its outline and labels.
+
+    In the fakeram abstracts, a signal pin that meets a supply rail on M4 ends
+    24 nm short of it, which breaks the deck's 40 nm spacing once drawn as
+    metal. Without metal
+    the macro is a black box whose pins sign-off draws from the LEF, and the
+    spacing of the top's wiring to them is still checked.
+    """
+    for index in layout.layer_indexes():
+        if layout.get_info(index).name != outline:
+            cell.shapes(index).clear(db.Shapes.SAll & ~db.Shapes.STexts)
 
 
 def main() -> int:
@@ -59,6 +73,7 @@ def main() -> int:
             continue
         if black_box is not None and black_box.fullmatch(cell.name):
             kept.append(cell.name)
+            clear_pins(layout, cell, lefdef.cell_outline_layer)
             continue
         cell.clear()
     for name in arguments.gds:
