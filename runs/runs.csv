@@ -25,3 +25,4 @@ backend_signoff_hold15,2026-12-21,88c1140,final (sign-off),53.2,0.0,5.5,0,0,1294
 cts_builder_reference,2026-12-21,8e16faa,8_route_global,27.4,0.0,13.5,0,not run,not read,54.47,not read
 cts_trunk_plain,2026-12-21,8e16faa (trial change),7_cts,1.2,0.0,-120.2,not run,not run,not read,54.47,not read
 cts_trunk_evened,2026-12-21,8e16faa,8_route_global,10.6,0.0,11.5,1,not run,not read,54.47,not read
+drc_macro_pins,2026-12-21,0c448ea,final GDS (main routed database restreamed),35.6,0.0,14.4,0,0 M4.S.2 counted in 17 pin-edge windows (1222 before),not read,not read,not read
