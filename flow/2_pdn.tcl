@@ -23,7 +23,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $m5_strap_pitch -offset 0.300
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
@@ -32,6 +32,41 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# ---------------------------------------------------------------- channel straps
+
+# A channel between macro columns holds one core strap pair at most, so its
+# rails reached M5 in one place only and the macro clock buffers at their ends
+# dropped most. Extra pairs halfway between the core ones halve that distance.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set columns [lsort -real -index 0 $columns]
+
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    set low  [expr {[lindex $west 1] + $macro_halo}]
+    set high [expr {[lindex $east 0] - $macro_halo}]
+    set first [expr {int(ceil(($low - $core_x - $channel_strap_offset + $m5_strap_width / 2) / $m5_strap_pitch))}]
+    set offset [expr {$channel_strap_offset + $first * $m5_strap_pitch}]
+    set count 0
+    while {$core_x + $offset + $count * $m5_strap_pitch - $m5_strap_width / 2 + $pair_width <= $high} {
+        incr count
+    }
+    if {$count > 0} {
+        add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+            -pitch $m5_strap_pitch -offset $offset -number_of_straps $count
+        puts "channel [format %.3f $low] to [format %.3f $high]: $count strap pairs"
+    }
+}
 
 # ---------------------------------------------------------------- macro grid
 

@@ -126,6 +126,8 @@ set rail_pitch          0.54
 set m5_strap_width      0.12
 set m5_strap_spacing    0.072
 set m5_strap_pitch      5.4
+set m5_strap_offset     0.3
+set channel_strap_offset  [expr {$m5_strap_offset + $m5_strap_pitch / 2}]
 set macro_strap_pitch   2.7
 set macro_strap_offset  0.6
 set m6_strap_width      0.288
