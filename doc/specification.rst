@@ -350,8 +350,11 @@ typical.
 =======
 
 The grid has M1 and M2 rails, M5 straps over the macros to reach their M4
-supply pins, M6 straps, and M7 straps that are the block's supply pins. No
-signal or supply uses M8 or M9. With all 17 memories at full access, which is
+supply pins, M6 straps, and M7 straps that are the block's supply pins. The
+halos cut the rails in each channel into pieces about 7 um long, so every
+channel gets extra M5 strap pairs halfway between the core ones, which brings
+every rail piece within about 2.7 um of a via stack. No signal or supply uses
+M8 or M9. With all 17 memories at full access, which is
 the self-test case, they add 42.5 mW (4 mW per 256x128, 2.5 mW per 256x64 and
 1.5 mW per 256x32). The static drop limit is 2% of 0.7 V, 14 mV, per rail.
 
