@@ -57,7 +57,7 @@ last result of that test or run, with the commit that gave it.
      - The three static pins drive buffer trees straight to their loads.
      - Scan shift simulation of every chain on the routed netlist; capture
        mode timed with ``test_mode`` at 1.
-     - scan shift passed on the stitched placed netlist; routed netlist and capture timing open
+     - passed: scan flush of all 12 chains on the routed netlist, capture timed by sign-off (713ebce)
    * - R5
      - In the last superblock row of an 8K or 4K frame the plan could send a
        partition that VP9 cannot code.
@@ -81,7 +81,7 @@ last result of that test or run, with the commit that gave it.
      - Taps placed by script in every row segment, channels sized from their
        wrappers, logic in the south band.
      - Floorplan check and the early tap check on the placed design.
-     - placement: checks passed, see runs table
+     - passed: floorplan check and sign-off taps and placement (713ebce)
    * - R8
      - Sizing the outline to exactly 54% leaves no room for taps and hold
        buffers, and the stage of the count was not stated.
@@ -89,7 +89,7 @@ last result of that test or run, with the commit that gave it.
      - 54% is counted after scan insertion, taps included, before the clock
        tree; later growth is reported.
      - Utilization in the runs table at placement and after routing.
-     - placement: 54.47% placed, 56.04% after repair; routing open
+     - reported: 54.47% placed, 59.93% after routing, routed clean (713ebce)
 
 2 Later cases
 =============
