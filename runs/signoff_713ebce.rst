@@ -55,3 +55,13 @@ after routing, the MBIST runs on the routed netlist, the scan flush of all
 The fakeram macros have typical timing views only, so their paths carry the
 10% derate and are estimates. The clock trunk of the plan is not built
 (run ``cts_trunk``). The macros' own layouts are black boxes in the GDS.
+
+4 Rebuild from a clean checkout
+===============================
+
+``make signoff`` was then run in a fresh clone of commit d238f5f, whose
+flow and constraints equal those of 713ebce, with an empty build folder. It
+rebuilt the block from the RTL to the GDS and gave a final DEF and netlist
+byte for byte equal to those judged above, and the sign-off command again
+ended SIGNOFF OPEN with only the mutant bar open and its record check
+passing (21 of 21 figures within 2% of runs/signoff.csv).
