@@ -129,7 +129,7 @@ FORCE:
 # the project's own checks. Both parts run even when the first one fails.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds
+signoff: gds timing
 	@status=0; \
 	signoff run signoff/ardrossan.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -65,3 +65,8 @@ rebuilt the block from the RTL to the GDS and gave a final DEF and netlist
 byte for byte equal to those judged above, and the sign-off command again
 ended SIGNOFF OPEN with only the mutant bar open and its record check
 passing (21 of 21 figures within 2% of runs/signoff.csv).
+
+The project's own checks then failed once in that clone: the utilization
+check needs the flow's placement summary, which ``make signoff`` did not yet
+build. ``make signoff`` now builds it (target ``timing``) before the sign-off
+command. With the summary in place every own check passed in the clone.
