@@ -94,3 +94,9 @@ max = 40
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 15999
+
+# outline at RTL freeze: 54% utilization after macros and 1.5 um halos,
+# twice as wide as high (die 276.48 x 138.24 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38221
