@@ -92,12 +92,16 @@ TIMING_DIR     ?= $(CHECK_DIR)/timing
 TIMING_THREADS ?= 2
 OWN_DIR        ?= $(CHECK_DIR)/own
 MBIST_FAULT    ?= u_tree.u_grid.u_bank_s1_q2.u_ram
+MBIST_SWAP     ?= 3 12
+MBIST_JOBS     ?= 4
+MBIST_THREADS  ?= 2
+MBIST_TIMEOUT  ?= 300
 
-OWN_CHECKS     = macro-slack slvt utilization clock mbist-netlist scan-shift-final xcheck-rtl xcheck-final
-OWN_CHECKS_BAD = macro-slack-bad slvt-bad utilization-bad clock-bad mbist-netlist-bad
+OWN_CHECKS     = macro-slack slvt utilization clock mbist-netlist scan-shift-final scan-capture xcheck-rtl xcheck-final
+OWN_CHECKS_BAD = macro-slack-bad slvt-bad utilization-bad clock-bad mbist-netlist-bad scan-capture-bad
 TIMING_TABLES  = $(CORNERS:%=$(TIMING_DIR)/%.tsv)
 MBIST_NETLIST  = $(PYTHON) scripts/mbist_netlist.py --sim "$(SIM_GATE_CMD)" --cell-models $(CELL_MODELS) \
-                   --models $(SIM_MODELS) --fault $(MBIST_FAULT)
+                   --models $(SIM_MODELS) --fault $(MBIST_FAULT) --jobs $(MBIST_JOBS) --timeout $(MBIST_TIMEOUT)
 
 # bad_case(name, command, pattern): the command must fail and print the pattern
 bad_case = mkdir -p $(OWN_DIR); \
@@ -194,13 +198,43 @@ clock-bad: $(TIMING_DIR)/$(SLOW_CORNER).tsv
 
 # ---------------------------------------------------------------- self-test on the netlist
 
+# A clean run and one run per macro with its own stuck-at fault. Four runs at
+# two simulator threads each peaked at 7.6 cores, against 11.4 for eight runs
+# at one thread, because every run also keeps a thread of its own busy (run
+# mbist_netlist_all).
+mbist-netlist mbist-netlist-bad: SIM_THREADS = $(MBIST_THREADS)
+
 mbist-netlist:
 	$(MBIST_NETLIST) --work $(CHECK_DIR)/mbist_netlist $(FINAL_NETLIST)
 
-# The clean run gets the planted fault too, so it must fail
+# Two bad inputs, each of which must fail on its own cause alone. The clean run
+# gets the fault of MBIST_FAULT, and then every fault run must still pass. The
+# expected map has the two fail bits in MBIST_SWAP exchanged, and then
+# exactly those two fault runs must fail on their bit.
+MBIST_BAD_DIR = $(CHECK_DIR)/mbist_netlist_bad
+
 mbist-netlist-bad:
-	@$(call bad_case,mbist-netlist-bad,$(MBIST_NETLIST) --plant-in-clean --work $(CHECK_DIR)/mbist_netlist_bad \
-	    $(FINAL_NETLIST),FAIL +mbist run did not pass)
+	@$(call bad_case,mbist-netlist-bad-clean,$(MBIST_NETLIST) --plant-in-clean --work $(MBIST_BAD_DIR)/clean \
+	    $(FINAL_NETLIST),FAIL +clean run: bench: cycle [0-9]+: mbist_fail=[0-9a-f]+. only 00000 may rise)
+	@if grep -E "^ +FAIL +u_" $(OWN_DIR)/mbist-netlist-bad-clean.log; then \
+	    echo "mbist-netlist-bad-clean: fault runs failed too"; exit 1; fi
+	@mkdir -p $(MBIST_BAD_DIR)
+	@$(MBIST_NETLIST) --write-bit-map $(MBIST_BAD_DIR)/bits.txt
+	@awk -v first=$(word 1,$(MBIST_SWAP)) -v second=$(word 2,$(MBIST_SWAP)) \
+	    '{ if ($$1 == first) $$1 = second; else if ($$1 == second) $$1 = first; print }' \
+	    $(MBIST_BAD_DIR)/bits.txt > $(MBIST_BAD_DIR)/bits_swapped.txt
+	@if cmp -s $(MBIST_BAD_DIR)/bits.txt $(MBIST_BAD_DIR)/bits_swapped.txt; then \
+	    echo "MBIST_SWAP=$(MBIST_SWAP) changed nothing in the map"; exit 1; fi
+	@diff $(MBIST_BAD_DIR)/bits.txt $(MBIST_BAD_DIR)/bits_swapped.txt; true
+	@$(call bad_case,mbist-netlist-bad-map,$(MBIST_NETLIST) --bit-map $(MBIST_BAD_DIR)/bits_swapped.txt \
+	    --work $(MBIST_BAD_DIR)/map $(FINAL_NETLIST),FAIL +u_[^ ]+: mbist_fail [0-9a-f]+. expected [0-9a-f]+)
+	@log=$(OWN_DIR)/mbist-netlist-bad-map.log; \
+	for bit in $(MBIST_SWAP); do \
+	    macro=$$(awk -v bit=$$bit '$$1 == bit { print $$2 }' $(MBIST_BAD_DIR)/bits.txt); \
+	    grep -qE "^ +FAIL +$$macro: mbist_fail" $$log || { echo "no wrong bit reported for $$macro"; exit 1; }; \
+	done; \
+	[ "$$(grep -cE '^ +FAIL ' $$log)" = 2 ] || { echo "mbist-netlist-bad-map: other runs failed too"; exit 1; }
+	@echo "mbist-netlist-bad: broken clean run and wrong fail bits rejected as expected"
 
 # ---------------------------------------------------------------- scan and four-state on the routed netlist
 
@@ -209,3 +243,7 @@ scan-shift-final:
 
 xcheck-final:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) CHECK_DIR=$(CHECK_DIR)/final
+
+# ---------------------------------------------------------------- scan capture
+
+include scripts/scan_capture.mk
