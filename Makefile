@@ -105,10 +105,11 @@ picture: $(FLOW_DIR)/6_detail.def flow/picture.tcl
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Clock tree, routing, GDS and hand-off views
+# Clock tree, routing, GDS and hand-off views, with the pin list and GDS checks
 include flow/backend.mk
+include scripts/handoff_checks.mk
 
-# Scan shift and four-state checks
+# Scan shift, four-state and the own sign-off checks
 include scripts/checks.mk
 
 # ---------------------------------------------------------------- project
