@@ -396,7 +396,8 @@ Clock              1.0 ns at SS, 30 ps setup and 8 ps hold uncertainty,  sign-of
                    5% OCV, hold also at FF
 Macro paths        50 ps setup slack to and from every macro pin, SS     project script on sign-off paths
 SLVT share         at most 28% of cells                                  project script on the netlist
-Size               about 50,000 cells, limit 100,000                     sign-off size check
+Size               planned 50,000, corrected to 62,362 cells at 8 lanes  sign-off size check
+                   (section 9.1), limit 100,000
 Utilization        54% after macros and 1.5 um halos                     floorplan check
 Throughput         ``13 x 4,096 / LANES + 72`` cycles a superblock       testbench workload run
 Decision latency   at most 96 cycles                                     testbench workload run
@@ -406,6 +407,39 @@ Scan               12 chains within 5%                                   floorpl
 Static IR drop     2% per rail                                           sign-off drop analysis
 Routing            M1 to M7                                              sign-off routing check
 =================  ====================================================  ===============================
+
+9.1 Cell count
+--------------
+
+The plan counted about 50,000 standard cells. The first synthesis at 8 lanes
+gave 60,956, and the frozen RTL gives 62,362 in the synthesized netlist (the
+sign-off size figure of run ``signoff_713ebce``), so the cell budget is
+corrected to the measured count. The layout adds the clock tree, port buffers
+and repair to 76,205 placed cells, taps and fill aside.
+
+The excess lies in registers, not in the lane datapath. The next table gives
+the registers of each unit in the synthesized netlist. Each register is one
+scan flop and brings its own input logic, so the register count drives the
+cell count.
+
+==========================================  =========  ==========================================
+Unit                                        Registers  Content
+==========================================  =========  ==========================================
+Tree selector (``u_tree.u_selector``)       4,957      block-part costs and the decision pipeline
+MV list builder (``u_context.u_mvlist``)    3,232      left column, neighbour scan, two lists
+Configuration sets (``u_config``)           3,387      shadow and active set of both streams
+Rate estimator (``u_context.u_rate``)       1,415      candidate rates of both parities
+Grid banks (``u_tree.u_grid``)              1,351      request and read registers of 8 banks
+Current buffers (``u_front.u_current``)     979        request and read registers of 2 buffers
+Pixel lanes (``u_front.u_lanes``)           663        8 lanes and their reduction
+Crossings, egresses, ingress, MBIST, reset  2,767      register pipes and port registers
+Total                                       18,751
+==========================================  =========  ==========================================
+
+The tree selector keeps the costs of all 169 block parts for two candidate
+parities, the MV list builder holds the left column and both lists, and each
+stream has a shadow and an active configuration set. None of these shrinks
+with the lane count, which is why 8 lanes saved only 1,500 cells against 16.
 
 Every read of a memory is registered in its read cycle behind at most two
 gates, and every memory input comes from a register through the collar
