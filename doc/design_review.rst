@@ -144,3 +144,61 @@ specification, and the status names the test that shows it.
      - Bench run ``test=edges`` (a 64-pixel-wide frame of three superblock
        rows) against the model, and the model's own test of that case.
      - passed (abc436d)
+   * - C1
+     - Capture mode (``test_mode`` 1, ``scan_en`` 0) is a mode of the
+       specification and of the constraints and can be reached at the ports,
+       but the interface did not say what the ports show in it and no bench
+       run entered it. A stuck bit in the bypass fold of grid bank set 1,
+       quadrant 3, changed records in that mode and passed every run.
+     - serious
+     - The interface gives capture mode (section 10.3): ``test_mode`` changes
+       only in reset, register reads are exact, an MV_COST read returns the
+       fold of the read beat's data field and the table address, the list of
+       a frame-start header is exact, records keep their framing and cover
+       the superblock, and a superblock that repeats a like one after a like
+       one repeats its records. The tree and record fields are stated as
+       unspecified, with the reason. The model follows it.
+     - Bench run ``test=config``: the capture case (four equal frame-start
+       superblocks, ``VAR_16`` high between two 16x16 variances 2^27 apart)
+       entered and left through reset, then the config case again.
+     - passed, and the grid-bank fold mutant is caught by ``test=config``
+       (measured with signoff ``--only bench`` and ``--only mutants`` on the
+       working tree of 0e2bc54: 28 of 30 caught)
+   * - C2
+     - Four mutants passed the bench: the current buffer's read request
+       resetting to 1, the part builder's stage-2 clock-gate enable stuck at
+       1, the first stage of the west MBIST pipeline loading in reset, and
+       the sign bit of the list's upper column limit stuck at 0. No run reset
+       the block after a finished superblock with nothing in flight, reset a
+       self-test run, or sent a superblock beyond the frame edge, which the
+       interface did not forbid.
+     - minor
+     - The reset run resets again once every record is out and replays its
+       case from the first cycle after the reset. The self-test runs reset in
+       mid-run and end with an identity read in the first cycle after the
+       reset that leaves the self-test. The interface gives the reach of a
+       superblock beyond the right or bottom edge, its clamp, its lack of
+       records and its undefined write-back, and the edges case sends one.
+       The stage-2 enable reloads values that its inputs still hold, and the
+       MBIST stage is cleared on the second cycle of any reset, which lasts at
+       least four, so no legal input shows either at a port.
+     - Bench runs ``test=reset``, ``test=edges`` and the self-test runs; the
+       two mutants that no input reaches are left to equivalence proofs.
+     - passed; the read request and clamp mutants are caught by ``test=reset``
+       and ``test=edges``, the stage-2 enable and MBIST stage survive
+       (measured with signoff ``--only bench`` and ``--only mutants`` on the
+       working tree of 0e2bc54)
+   * - C3
+     - Two mutants pass every run: the part builder's stage-2 clock-gate
+       enable stuck at 1, and the first stage of the west MBIST pipeline
+       loading in reset. Neither shows at a port under any legal input found
+       (row C2).
+     - minor
+     - None in the design. Each was taken to a sequential equivalence proof
+       from reset at the ports and macro pins, with the reset and MBIST
+       inputs as the interface allows. Both proofs ended without an answer
+       at 1,377 s and 1,420 s, which is no proof, so both stay survivors.
+       The mutant bar is met without them.
+     - ``make mutant-proofs`` (run ``mutant_proofs``), whose bad case, the
+       clamp mutant, is seen to fail at ``cand_data``.
+     - open: 28 of 30 caught (bar 26), both survivors unproved

@@ -38,7 +38,7 @@ Port              Dir   Width  Edge    Function
 ``dec_valid``     out   1      east    Record offered
 ``dec_ready``     in    1      east    Record taken when ``dec_valid`` is also high
 ``scan_en``       in    1      south   Scan shift enable, static in a mode
-``test_mode``     in    1      south   Scan test mode, static in a mode
+``test_mode``     in    1      south   Scan test mode, changed only in reset
 ``mbist_en``      in    1      south   Memory self-test mode, changed only in reset
 ``scan_in``       in    12     south   Scan chain inputs
 ``scan_out``      out   12     south   Scan chain outputs
@@ -82,7 +82,11 @@ beats. A pixel beat offered between superblocks is taken and dropped.
 
 The header carries the position of the superblock and the three motion vectors
 of the upstream search, in the fields below. Motion vectors are two's
-complement in 1/8 pel and must lie in -16,383 to 16,383.
+complement in 1/8 pel and must lie in -16,383 to 16,383. The superblock's left
+edge ``x0`` and top edge ``y0`` (64 times its column and row) must be less than
+``width + 2,064`` and ``height + 2,064``, so that the clamp limits of the list
+stay in 15 bits, and its above-row store columns (specification, section 2.6)
+must lie below 1,024.
 
 =========  ==========================================================
 Bits       Field
@@ -100,6 +104,18 @@ Bits       Field
 [114]      First superblock of a tile column in this row
 other      Reserved, write 0
 =========  ==========================================================
+
+A superblock may therefore lie wholly outside its frame, to the right of it
+(``x0 >= width``) or below it (``y0 >= height``). It is taken like any other
+superblock: its 3,328 pixel beats are taken, its list packet is sent, and it
+has no decision record. The clamp of its list follows the specification's
+section 2.5 as written, so past ``width + 16`` the upper column limit
+``8 * (width - x0 + 16)`` is negative and even a zero column is clamped to it
+(likewise for rows). Its write-back leaves the entries that it writes
+undefined: the left column and above-left entry of its stream, and the
+above-row entries at its columns, which for stream 0 beyond column 59 belong
+to stream 1. A later superblock may take such an entry as available only after
+a superblock inside the frame has written it again.
 
 3.3 Pixel beats
 ---------------
@@ -233,12 +249,12 @@ NEAREST and NEAR.
 
 The twelve candidates of a superblock arrive in the order below.
 
-=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  =====  =======  ======
-Index    0      1      2       3       4       5       6        7      8        9      10       11
-=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  =====  =======  ======
-Mode     ZERO   NEW    ZERO    NEW     ZERO    NEW     NEAREST  NEAR   NEAREST  NEAR   NEAREST  NEAR
-Ref      LAST   LAST   GOLDEN  GOLDEN  ALTREF  ALTREF  LAST     LAST   GOLDEN   GOLDEN ALTREF   ALTREF
-=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  =====  =======  ======
+=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  ======  =======  ======
+Index    0      1      2       3       4       5       6        7      8        9       10       11
+=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  ======  =======  ======
+Mode     ZERO   NEW    ZERO    NEW     ZERO    NEW     NEAREST  NEAR   NEAREST  NEAR    NEAREST  NEAR
+Ref      LAST   LAST   GOLDEN  GOLDEN  ALTREF  ALTREF  LAST     LAST   GOLDEN   GOLDEN  ALTREF   ALTREF
+=======  =====  =====  ======  ======  ======  ======  =======  =====  =======  ======  =======  ======
 
 7 Ordering and shared resources
 ===============================
@@ -302,16 +318,86 @@ takes or offers a beat. Every memory runs March C- (ten operations a word) at
 once. ``mbist_done`` rises when the run is over and stays high, and
 ``mbist_fail`` then holds one sticky bit a memory, in the order of the
 integration notes. ``mbist_done`` rises at edge R2571, with the edges named as
-in section 8. Leaving the self-test takes another reset with ``mbist_en``
-low.
+in section 8. A reset during the run, with ``mbist_en`` held high, clears
+``mbist_done`` and ``mbist_fail`` from edge E3 and starts the run again when
+it ends, so ``mbist_done`` rises at edge R2571 of that reset. Leaving the
+self-test takes another reset with ``mbist_en`` low.
 
-10 Scan
-=======
+10 Scan and capture
+===================
 
-``scan_en`` and ``test_mode`` are static in a mode. ``test_mode`` high makes
-each memory's read register take a bypass register that observes the memory's
-inputs, so no memory output reaches a flop in test. Twelve chains run from
-``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an inverted
-output, so each flop stores the inverse of the bit shifted into it, and a chain
-inverts its data when its length is odd. The chain lengths are in the
-integration notes.
+10.1 Modes
+----------
+
+The static pins select the mode, as the table gives. ``test_mode``, like
+``mbist_en``, may change only while ``rst_n`` is low and must be stable for at
+least one cycle before ``rst_n`` rises, so the capture mode is entered and
+left through a reset (section 8). ``scan_en`` is high in the shift mode alone
+and may change without a reset, as a scan test needs. Section 10.3 gives the
+capture mode as entered through a reset and held.
+
+==========  ===========  =============  ============
+Mode        ``scan_en``  ``test_mode``  ``mbist_en``
+==========  ===========  =============  ============
+Functional  0            0              0
+Self-test   0            0              1
+Capture     0            1              0
+Shift       1            1              0
+==========  ===========  =============  ============
+
+``scan_out`` is specified in the shift mode alone.
+
+10.2 Shift
+----------
+
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
+only an inverted output, so each flop stores the inverse of the bit shifted
+into it, and a chain inverts its data when its length is odd. The chain
+lengths are in the integration notes.
+
+10.3 Capture
+------------
+
+With ``test_mode`` high each memory's read register takes, in place of the
+memory's output, a bypass register that loads a fold of the memory's inputs in
+every cycle. Bit ``i`` of the fold is bit ``i`` of the write data XOR bit
+``i mod 10`` of the control word ``{we, ce, address[7:0]}``, so a read returns
+the fold of the inputs of its own read cycle and no memory content reaches a
+flop. The memories are still written as in the functional mode.
+
+The ports then behave as in the functional mode, with these exceptions:
+
+* A read of MV_COST returns the fold of the table's inputs. During that read
+  the table's write data holds bits [43:32] of the read beat (``D`` below),
+  and its address is ``A = {stream, address[6:0]}``, so the reply data is
+  ``D[7:0] ^ A``, then ``D[8] ^ 1``, ``D[9]``, ``D[10] ^ A[0]`` and
+  ``D[11] ^ A[1]`` in bits [11:8], and 0 in bits [31:12]. Every other
+  configuration read is exact, because the registers are flops.
+* The list packet of a header that starts a frame is exact, because it reads
+  no neighbour entry: the vectors are zero before the clamp and both contexts
+  are 0. For any other header only the head beat's type, stream, row and column
+  are specified. Its contexts and vectors are not, because they come from the
+  above-row store and from neighbour entries written in capture mode.
+* The records of a superblock keep their framing. They carry the header's
+  stream, follow a partition tree in the order of section 5.2 that covers the
+  superblock's 8x8 blocks inside the frame, and the last one has bit 63 set.
+  The tree and bits [51:0] of every record (reference, mode, motion vector,
+  cost) are not specified, and may hold values that the functional mode never
+  gives (such as reference 3). They rest on reads of
+  the current buffers, grid banks and best stores, whose folds take write data
+  left in the request registers by earlier accesses, so their values follow
+  the block's internal schedule cycle by cycle.
+* ``mbist_done`` and ``mbist_fail`` stay 0.
+
+The records do not depend on the superblock's parity or on what any memory
+holds. Three consecutive superblocks R, S and T of one stream therefore give S
+and T the same records when all of the following hold:
+
+* R, S and T start a frame, carry the same header and pixel beats, and use
+  the same active configuration.
+* Each follows the superblock before it after the same beats (none, when they
+  are sent back to back).
+* The ingress and egress timing of R and S repeats for S and T.
+
+The neighbour entries written back in capture mode are undefined, so after
+leaving capture mode each stream starts at a frame start, as after any reset.

@@ -19,6 +19,9 @@ CANDIDATE_MODE = (ZERO, NEW, ZERO, NEW, ZERO, NEW, NEAREST, NEAR, NEAREST, NEAR,
 CANDIDATE_REF = (LAST, LAST, GOLDEN, GOLDEN, ALTREF, ALTREF, LAST, LAST, GOLDEN, GOLDEN, ALTREF, ALTREF)
 
 MV_LIMIT = 16383
+# A superblock may lie beyond the right or bottom frame edge by less than this
+# many pixels past width or height, so that its clamp limits stay in 15 bits.
+OUTSIDE_REACH = 2064
 COST_MAX = (1 << 26) - 1
 RECORD_COST_MAX = (1 << 18) - 1
 IDENT_VALUE = 0x41524431
@@ -295,6 +298,8 @@ class NeighbourEntry:
 
 # Written for an 8x8 outside the frame that no prediction block covers.
 OUTSIDE_ENTRY = "outside"
+# Written back by a superblock decided in capture mode, whose tree is not specified.
+UNKNOWN_ENTRY = "unknown"
 
 SCAN_ORDER = (("above", 3), ("left", 3), ("above", 4), ("left", 4),
               ("above_left", 0), ("above", 0), ("left", 0), ("above", 6))
@@ -569,6 +574,48 @@ def reply_word(stream, tag, address, data):
     return 2 << 60 | stream << 59 | tag << 51 | address << 41 | data
 
 
+# ---------------------------------------------------------------- capture mode
+
+CONTROL_BITS = 10
+
+
+def bypass_fold(data, width, address, write=0, enable=1):
+    """Bypass register of a memory collar: data bit i XOR bit i mod 10 of {we, ce, address}."""
+    control = write << 9 | enable << 8 | (address & 0xFF)
+    mask = 0
+    for i in range(width):
+        mask |= ((control >> (i % CONTROL_BITS)) & 1) << i
+    return data ^ mask
+
+
+def capture_mv_cost_reply(stream, address, data):
+    """MV_COST read in capture mode: the table's write data still holds the read beat's data field."""
+    table_address = stream << 7 | (address & 0x7F)
+    return bypass_fold((data >> 32) & 0xFFF, 12, table_address)
+
+
+def record_area(word):
+    """Area of a record's prediction block in 8x8 units."""
+    span = 8 >> ((word >> 54) & 3)
+    partition = (word >> 52) & 3
+    return span * span if partition == NONE else span * span // 2
+
+
+class CaptureGroup:
+    """What capture mode specifies about one superblock's records."""
+
+    NO_MATCH = 0xFFFF
+
+    def __init__(self, stream, area, same_as=None):
+        self.stream = stream
+        self.area = area
+        self.same_as = same_as
+
+    def word(self):
+        same_as = self.NO_MATCH if self.same_as is None else self.same_as
+        return same_as << 16 | self.stream << 8 | self.area
+
+
 # ---------------------------------------------------------------- engine
 
 ABOVE_STREAM_STRIDE = 480
@@ -591,12 +638,22 @@ class Superblock:
         self.part_table = None
         self.tree = None
         self.records = []
+        self.group = None
+        self.ingress = []
 
 
 class Engine:
-    """Processes ingress beats in order, as the block does with every egress ready."""
+    """Processes ingress beats in order, as the block does with every egress ready.
 
-    def __init__(self):
+    With capture set the engine follows capture mode, in which records are
+    checked against groups (stream, covered area, equal to an earlier one)
+    instead of exact words.
+    """
+
+    def __init__(self, capture=False):
+        self.capture = capture
+        self.groups = []
+        self.since_header = []
         self.shadow = [dict(RESET_VALUES) for _ in range(2)]
         self.mv_cost = {}
         self.above = {}
@@ -612,6 +669,7 @@ class Engine:
     # ------------------------------------------------------------ ingress
 
     def push(self, side, data):
+        self.since_header.append((side, data))
         if self.current is not None:
             self._pixel_beat(data)
             return
@@ -626,13 +684,19 @@ class Engine:
         else:
             address = data & 0x3FF
             tag = (side >> 8) & 0xFF
-            self.cand.append(reply_word(stream, tag, address, self.config_read(stream, address)))
+            if self.capture and ADDR_MV_COST <= address < ADDR_MV_COST + 128:
+                value = capture_mv_cost_reply(stream, address, data)
+            else:
+                value = self.config_read(stream, address)
+            self.cand.append(reply_word(stream, tag, address, value))
 
     def run(self, beats):
         for side, data in beats:
             self.push(side, data)
         if self.current is not None:
             raise ModelError("input ends inside a superblock")
+        if self.capture:
+            return [g.word() for g in self.groups], list(self.cand)
         return [r.word() for r in self.records], list(self.cand)
 
     # ------------------------------------------------------------ configuration
@@ -677,10 +741,11 @@ class Engine:
         left_ok = not (header.row_start or header.tile_start or header.frame_start)
 
         def checked(entry, what):
-            if entry is None or entry is OUTSIDE_ENTRY:
+            if entry is None or entry is OUTSIDE_ENTRY or entry is UNKNOWN_ENTRY:
+                held = {None: "nothing", OUTSIDE_ENTRY: "an outside entry",
+                        UNKNOWN_ENTRY: "an entry written in capture mode"}
                 raise ModelError("%s neighbour of SB (%d, %d) is available but holds %s"
-                                 % (what, header.sb_row, header.sb_col,
-                                    "nothing" if entry is None else "an outside entry"))
+                                 % (what, header.sb_row, header.sb_col, held[entry]))
             return entry
 
         above = [None] * 8
@@ -703,15 +768,22 @@ class Engine:
     def _header(self, side, data):
         header = Header(side, data)
         cfg = FrameConfig(self.shadow[header.stream])
-        if header.sb_row * 8 >= cfg.rows8 or header.sb_col * 8 >= cfg.cols8:
-            raise ModelError("superblock (%d, %d) starts outside its frame" % (header.sb_row, header.sb_col))
+        if 64 * header.sb_row >= cfg.height + OUTSIDE_REACH or 64 * header.sb_col >= cfg.width + OUTSIDE_REACH:
+            raise ModelError("superblock (%d, %d) lies too far outside its frame" % (header.sb_row, header.sb_col))
+        if self.capture and not header.frame_start:
+            raise ModelError("the list of a header without frame start is not specified in capture mode")
         parity = self.headers_accepted & 1
         self.headers_accepted += 1
 
         sb_list = build_list(header, cfg, self.neighbours(header, cfg))
-        rates, lambda_rates = candidate_rates(header, cfg, sb_list, self._mv_cost_reader(header.stream))
+        if self.capture:
+            rates = lambda_rates = None
+        else:
+            rates, lambda_rates = candidate_rates(header, cfg, sb_list, self._mv_cost_reader(header.stream))
         self.cand.extend(list_packet(header, sb_list))
         self.current = Superblock(len(self.superblocks), header, cfg, parity, sb_list, rates, lambda_rates)
+        self.current.ingress = self.since_header[:-1]
+        self.since_header = [(side, data)]
 
     def _pixel_beat(self, data):
         sb = self.current
@@ -731,6 +803,11 @@ class Engine:
     def _finish(self, sb):
         header = sb.header
         geometry = Geometry(header, sb.cfg)
+        sb.ingress = sb.ingress + self.since_header
+        self.since_header = []
+        if self.capture:
+            self._finish_capture(sb, geometry)
+            return
 
         current = sb.pixels[0]
         sb.stats8 = []
@@ -746,17 +823,51 @@ class Engine:
             sb.stats8.append(stats)
 
         sb.best, sb.part_table = best_parts(sb.stats8, sb.lambda_rates, sb.cfg, geometry)
-        sb.tree = decide_square(0, 0, 8, sb.best, sb.cfg, geometry, sb.sb_list)
-        sb.records = tree_records(sb.tree, header, sb.best, geometry, sb.sb_list)
-        sb.records[-1].last = 1
+        # a superblock wholly outside its frame has no tree and no record
+        if geometry.inside8(0, 0):
+            sb.tree = decide_square(0, 0, 8, sb.best, sb.cfg, geometry, sb.sb_list)
+            sb.records = tree_records(sb.tree, header, sb.best, geometry, sb.sb_list)
+            sb.records[-1].last = 1
         self.records.extend(sb.records)
         self._write_back(sb)
         self.superblocks.append(sb)
 
-    def _write_back(self, sb):
+    def _finish_capture(self, sb, geometry):
+        """Records of capture mode: framing and area, and equality with a like superblock."""
+        inside = all(geometry.inside8(y8, x8) for y8, x8 in ZORDER)
+        any_inside = any(geometry.inside8(y8, x8) for y8, x8 in ZORDER)
+        same_as = None
+        for earlier in reversed(self.superblocks):
+            if self._repeats(earlier, sb):
+                same_as = earlier.index
+                break
+        if any_inside:
+            sb.group = CaptureGroup(sb.header.stream, 64 if inside else 0, same_as)
+            self.groups.append(sb.group)
+        grid = [[UNKNOWN_ENTRY] * 8 for _ in range(8)]
+        self._write_back(sb, grid)
+        self.above_left[sb.header.stream] = UNKNOWN_ENTRY
+        self.superblocks.append(sb)
+
+    def _repeats(self, earlier, sb):
+        """Whether sb repeats earlier, the superblock just before it.
+
+        The superblock before earlier must itself follow one, and both pairs
+        need equal ingress since the superblock before, beat for beat, and
+        equal active configuration. Timing is left to the testbench, which
+        offers every beat of both pairs back to back.
+        """
+        if earlier.index < 2 or sb.index - earlier.index != 1:
+            return False
+        before = self.superblocks[earlier.index - 1]
+        return all(first.ingress == second.ingress and first.cfg.registers == second.cfg.registers
+                   for first, second in ((before, earlier), (earlier, sb)))
+
+    def _write_back(self, sb, grid=None):
         header = sb.header
         stream = header.stream
-        grid = coverage_map(sb.records)
+        if grid is None:
+            grid = coverage_map(sb.records)
         corner = self.above_address(stream, header.sb_col * 8 + 7)
         self.above_left[stream] = self.above.get(corner)
         for x8 in range(8):
@@ -764,9 +875,9 @@ class Engine:
         self.left[stream] = [grid[y8][7] for y8 in range(8)]
 
 
-def run(beats):
-    """Expected decision records and candidate-egress words for a beat sequence."""
-    return Engine().run(beats)
+def run(beats, capture=False):
+    """Expected decision records (capture groups in capture mode) and candidate-egress words."""
+    return Engine(capture).run(beats)
 
 
 # ---------------------------------------------------------------- beat encoding

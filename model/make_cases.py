@@ -18,6 +18,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 
 USED_MV_BINS = 42
+CAPTURE_VAR16_HIGH = 42000
 
 
 # ---------------------------------------------------------------- block layouts
@@ -159,9 +160,10 @@ def random_mv_costs(rng):
 # ---------------------------------------------------------------- case builder
 
 class CaseBuilder:
-    def __init__(self, name):
+    def __init__(self, name, capture=False):
         self.name = name
-        self.engine = m.Engine()
+        self.capture = capture
+        self.engine = m.Engine(capture)
         self.beats = []
         self.sb_count = 0
         self.noisy_side = None
@@ -198,13 +200,14 @@ class CaseBuilder:
         return engine.current.header, engine.current.sb_list
 
     def superblock(self, stream, sb_row, sb_col, newmv, scene, frame_start=0, row_start=0,
-                   tile_start=0, reserved=0):
+                   tile_start=0, reserved=0, blocks=None):
         side, data = m.header_beat(stream, sb_row, sb_col, newmv, frame_start, row_start, tile_start)
         self.emit(side | reserved << 3, data)
         sb = self.engine.current
         label = "%s/%d" % (self.name, self.sb_count)
         self.sb_count += 1
-        blocks = make_blocks(label, sb.header, sb.sb_list, scene)
+        if blocks is None:
+            blocks = make_blocks(label, sb.header, sb.sb_list, scene)
         side_rng = random.Random(label + "/side")
         for word in m.pixel_beats(blocks):
             side = side_rng.randrange(1 << 16) if self.noisy_side else m.side_word(m.KIND_PIXELS, stream)
@@ -213,13 +216,16 @@ class CaseBuilder:
     def write_files(self, output):
         folder = os.path.join(output, self.name)
         os.makedirs(folder, exist_ok=True)
-        records, cand = m.Engine().run(self.beats)
-        if records != [r.word() for r in self.engine.records] or cand != self.engine.cand:
+        records, cand = m.Engine(self.capture).run(self.beats)
+        built = [g.word() for g in self.engine.groups] if self.capture else \
+            [r.word() for r in self.engine.records]
+        if records != built or cand != self.engine.cand:
             raise m.ModelError("replay of case %s differs from its build" % self.name)
         with open(os.path.join(folder, "ingress.hex"), "w") as handle:
             for side, data in self.beats:
                 handle.write("%04x%032x\n" % (side, data))
-        with open(os.path.join(folder, "dec.hex"), "w") as handle:
+        # a capture case has record groups in place of exact records
+        with open(os.path.join(folder, "groups.hex" if self.capture else "dec.hex"), "w") as handle:
             for word in records:
                 handle.write("%016x\n" % word)
         with open(os.path.join(folder, "cand.hex"), "w") as handle:
@@ -231,11 +237,17 @@ class CaseBuilder:
 
 
 def summary(builder, records, cand):
+    if builder.capture:
+        same = sum(1 for group in builder.engine.groups if group.same_as is not None)
+        return ("%-9s SBs %d  ingress %6d  groups %4d  cand beats %3d  groups repeating an earlier one %d"
+                % (builder.name, builder.sb_count, len(builder.beats), len(records), len(cand), same))
     partitions = [0, 0, 0, 0]
     modes = [0, 0, 0, 0]
     refs = [0, 0, 0]
     forced = forbidden = 0
     for sb in builder.engine.superblocks:
+        if sb.tree is None:
+            continue
         for node in m.walk_squares(sb.tree):
             if node.trace is None:
                 continue
@@ -264,6 +276,8 @@ def describe(builder):
                      % (sb.index, h.stream, h.sb_row, h.sb_col, h.frame_start, h.row_start, h.tile_start,
                         sb.sb_list.mode_ctx, sb.sb_list.ref_ctx, sb.sb_list.nearest, sb.sb_list.near))
         lines.append("    above %s left %s  LR %s" % (sb.sb_list.above_size, sb.sb_list.left_size, sb.lambda_rates))
+        if sb.tree is None:
+            continue
         for node in m.walk_squares(sb.tree):
             if node.trace is None:
                 continue
@@ -435,6 +449,12 @@ def case_edges():
     column = [(-20, 8), (16, -8), (-4, -12)]
     b.superblock(1, 2, 0, column, Scene(("h", ("v", 9, 6), ("v", ("v", 7, 11), ("v", 3, 1)))),
                  row_start=1)
+
+    # A superblock wholly outside that frame, 128 pixels past its right edge
+    # and 64 past its bottom edge, has no records. Its list clamps the zero
+    # vectors to the negative upper limits 8 * (64 - 192 + 16) = -896 (column)
+    # and 8 * (192 - 256 + 16) = -384 (row).
+    b.superblock(1, 4, 3, column, Scene(0), frame_start=1, row_start=1, tile_start=1)
     return b
 
 
@@ -518,6 +538,54 @@ def case_neighbours():
     return b
 
 
+def case_capture():
+    b = CaseBuilder("capture", capture=True)
+    rng = random.Random(7707)
+
+    # LAMBDA at its maximum and no mode or reference cost, so LR is zero for
+    # every candidate without a NEWMV rate. Split is free at 32x32 and 64x64
+    # and the other partitions cost 255, so that the 16x16 decisions, where
+    # the variance test alone decides, reach the records. VAR_16 high sits
+    # between two variance values that differ by 2^27, that is by one bit 19
+    # of a folded 8x8 SSE of the last candidate.
+    regs = random_config(rng, 1920, 1080, 4095, [(0, CAPTURE_VAR16_HIGH), (0, 0xFFFF), (0, 0xFFFF)])
+    for ctx in range(4):
+        regs[m.part_cost_address(0, ctx)] = 0
+        for size_index in (1, 2):
+            regs[m.part_cost_address(size_index, ctx)] = pack_bytes([255, 255, 255, 0])
+    for ctx in range(7):
+        regs[m.ADDR_MODE_COST + ctx] = 0
+    for ctx in range(3):
+        regs[m.ADDR_REF_COST + ctx] = 0
+    b.configure(0, regs, random_mv_costs(rng))
+
+    # register reads are exact, MV_COST reads return the fold of the read beat
+    b.read(0, m.ADDR_IDENT, 0x61)
+    b.read(0, m.ADDR_VAR[0], 0x62, rng.randrange(1 << 32))
+    b.read(1, m.ADDR_FRAME_SIZE, 0x63)
+    b.read(0, m.mv_cost_address(0, 3), 0x64, rng.randrange(1 << 32))
+    b.read(0, m.mv_cost_address(1, 41), 0x65, rng.randrange(1 << 32))
+    b.read(1, m.mv_cost_address(1, 63), 0x66, rng.randrange(1 << 32))
+    b.read(0, 0x1C0, 0x67, rng.randrange(1 << 32))
+
+    # Four equal frame-start superblocks back to back: the lists are exact,
+    # and the last two, each after an equal superblock, must give the same
+    # records although their parities differ. The last candidate predicts
+    # zero, so the current pixels seen in capture mode (the prediction beat
+    # folded with its address) give 8x8 SSEs with bit 19 set.
+    pixel_rng = random.Random(7708)
+    blocks = [[[pixel_rng.randrange(256) for _ in range(64)] for _ in range(64)]
+              for _ in range(m.BLOCKS - 1)]
+    blocks.append([[0] * 64 for _ in range(64)])
+    newmv = [(40, -24), (-8, 96), (120, 16)]
+    for _ in range(4):
+        b.superblock(0, 0, 0, newmv, None, frame_start=1, row_start=1, tile_start=1, blocks=blocks)
+
+    b.read(0, m.mv_cost_address(0, 3), 0x68, rng.randrange(1 << 32))
+    b.read(0, m.ADDR_LAMBDA, 0x69)
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -525,6 +593,7 @@ CASES = {
     "reset": case_reset,
     "stalls": case_stalls,
     "neighbours": case_neighbours,
+    "capture": case_capture,
 }
 
 

@@ -30,6 +30,11 @@ module ardrossan_tb;
   localparam int SWEEP_FIRST    = 30;
   localparam int SWEEP_SPAN     = 46;
   localparam int SWEEP_STRIDE   = 12;
+  localparam int MBIST_RESET_AT = 1000;
+  localparam int CAPTURE_SB     = 8;
+  localparam int SB_RECORDS     = 64;
+  localparam int SB_AREA        = 64;
+  localparam logic [15:0] NO_MATCH = 16'hffff;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -104,7 +109,9 @@ module ardrossan_tb;
   // ==========================================================================
 
   // Two slots: the reset run replays the workload in slot 0 and then the
-  // reset case in slot 1.
+  // reset case in slot 1, the config run the config case in slot 0 and the
+  // capture case in slot 1. A capture case holds record groups in place of
+  // records (see the case README).
   logic [143:0] ingress0 [MAX_BEATS];
   logic [143:0] ingress1 [MAX_BEATS];
   logic [63:0]  dec0     [MAX_RECORDS];
@@ -113,6 +120,7 @@ module ardrossan_tb;
   logic [63:0]  cand1    [MAX_RECORDS];
 
   string case_name    [2];
+  bit    capture_case [2];
   int    beat_count   [2];
   int    dec_count    [2];
   int    cand_count   [2];
@@ -137,6 +145,7 @@ module ardrossan_tb;
   // reset pin and its window
   logic        rst_drive;
   logic        mbist_drive;
+  logic        test_drive;
   logic [15:0] rst_low_history;
   int          reset_low_cycle;
   int          release_cycle;
@@ -144,6 +153,7 @@ module ardrossan_tb;
   int          early_beats;
 
   // ingress source
+  int          switch_slot;
   int          src_slot;
   int          src_index;
   bit          src_enable;
@@ -194,6 +204,11 @@ module ardrossan_tb;
   // MBIST
   bit          mbist_mode;
   logic [16:0] fail_allowed;
+
+  // records of capture mode, kept by group for the comparisons
+  logic [63:0] capture_records [CAPTURE_SB][SB_RECORDS];
+  int          capture_count   [CAPTURE_SB];
+  int          capture_area;
 
   // ==========================================================================
   // Helpers
@@ -277,7 +292,7 @@ module ardrossan_tb;
     $fclose(handle);
   endtask
 
-  task automatic load_case(input int slot, input string name);
+  task automatic load_case(input int slot, input string name, input bit capture = 1'b0);
     string       directory;
     logic [31:0] counts [3];
     logic [63:0] word;
@@ -298,8 +313,9 @@ module ardrossan_tb;
       fail($sformatf("%scount.hex gives sizes the bench does not hold: %0d %0d %0d",
                      directory, counts[0], counts[1], counts[2]));
 
-    case_name[slot]  = name;
-    beat_count[slot] = int'(counts[0]);
+    case_name[slot]    = name;
+    capture_case[slot] = capture;
+    beat_count[slot]   = int'(counts[0]);
     dec_count[slot]  = int'(counts[1]);
     cand_count[slot] = int'(counts[2]);
 
@@ -309,7 +325,16 @@ module ardrossan_tb;
     else
       $readmemh({directory, "ingress.hex"}, ingress1, 0, beat_count[slot] - 1);
 
-    if (dec_count[slot] > 0) begin
+    if (capture && slot != 1)
+      fail("a capture case goes in slot 1");
+    if (capture && (dec_count[slot] == 0 || dec_count[slot] > CAPTURE_SB))
+      fail($sformatf("%scount.hex gives %0d record groups, the bench holds 1 to %0d",
+                     directory, dec_count[slot], CAPTURE_SB));
+    if (capture) begin
+      require_file({directory, "groups.hex"});
+      $readmemh({directory, "groups.hex"}, dec1, 0, dec_count[slot] - 1);
+    end
+    else if (dec_count[slot] > 0) begin
       require_file({directory, "dec.hex"});
       if (slot == 0)
         $readmemh({directory, "dec.hex"}, dec0, 0, dec_count[slot] - 1);
@@ -333,6 +358,11 @@ module ardrossan_tb;
     groups     = 0;
     group_open = 1'b0;
     for (index = 0; index < dec_count[slot]; index++) begin
+      if (capture) begin
+        if ($isunknown(expected_dec(slot, index)))
+          fail($sformatf("%sgroups.hex line %0d is missing or unreadable", directory, index + 1));
+        continue;
+      end
       word = expected_dec(slot, index);
       if ($isunknown(word))
         fail($sformatf("%sdec.hex line %0d is missing or unreadable", directory, index + 1));
@@ -366,8 +396,12 @@ module ardrossan_tb;
     end
     list_packets[slot] = packets;
 
-    $display("case %s: %0d ingress beats, %0d records in %0d superblocks, %0d candidate beats in %0d lists",
-             name, beat_count[slot], dec_count[slot], groups, cand_count[slot], packets);
+    if (capture)
+      $display("case %s (capture mode): %0d ingress beats, record groups of %0d superblocks, %0d candidate beats in %0d lists",
+               name, beat_count[slot], dec_count[slot], cand_count[slot], packets);
+    else
+      $display("case %s: %0d ingress beats, %0d records in %0d superblocks, %0d candidate beats in %0d lists",
+               name, beat_count[slot], dec_count[slot], groups, cand_count[slot], packets);
   endtask
 
   // ==========================================================================
@@ -458,6 +492,65 @@ module ardrossan_tb;
     last_progress = cycle;
   endtask
 
+  // Capture mode specifies the framing of each superblock's records and the
+  // area they cover, and that a superblock which repeats the one before it
+  // gives the same records. The group word holds the area in bits [7:0]
+  // (0: not checked), the stream in bit 8 and the superblock to match in
+  // bits [31:16].
+  function automatic int record_area(input logic [63:0] word);
+    int span;
+    span = 8 >> word[55:54];
+    return word[53:52] == PART_NONE ? span * span : span * span / 2;
+  endfunction
+
+  task automatic check_capture();
+    logic [63:0] group;
+    int          area;
+    int          count;
+    int          match;
+
+    if (dec_index >= dec_count[check_slot])
+      fail($sformatf("case %s: record of a superblock beyond the %0d expected: got %016h",
+                     case_name[check_slot], dec_count[check_slot], dec_data));
+    group = expected_dec(check_slot, dec_index);
+    area  = int'(group[7:0]);
+    match = int'(group[31:16]);
+    count = capture_count[dec_index];
+    if (dec_data[62] !== group[8])
+      fail($sformatf("case %s: superblock %0d record %0d: stream %b, expected %b (%016h)",
+                     case_name[check_slot], dec_index, count, dec_data[62], group[8], dec_data));
+    if (count >= SB_RECORDS)
+      fail($sformatf("case %s: superblock %0d sends more than %0d records",
+                     case_name[check_slot], dec_index, SB_RECORDS));
+    capture_records[dec_index][count] = dec_data;
+    capture_count[dec_index]          = count + 1;
+    capture_area += record_area(dec_data);
+    if (area != 0 && (capture_area > area || (capture_area == area) != dec_data[63]))
+      fail($sformatf("case %s: superblock %0d record %0d (%016h): %0d of %0d 8x8 blocks covered with last=%b",
+                     case_name[check_slot], dec_index, count, dec_data, capture_area, area, dec_data[63]));
+    last_progress = cycle;
+    if (!dec_data[63])
+      return;
+
+    if (match != NO_MATCH) begin
+      if (match >= dec_index)
+        fail($sformatf("case %s: group %0d of superblock %0d names no earlier superblock",
+                       case_name[check_slot], match, dec_index));
+      if (capture_count[match] != capture_count[dec_index])
+        fail($sformatf("case %s: superblock %0d sent %0d records, superblock %0d before it %0d",
+                       case_name[check_slot], dec_index, capture_count[dec_index], match, capture_count[match]));
+      for (int i = 0; i < capture_count[match]; i++)
+        if (capture_records[dec_index][i] !== capture_records[match][i])
+          fail($sformatf("case %s: superblock %0d record %0d is %016h, superblock %0d sent %016h",
+                         case_name[check_slot], dec_index, i, capture_records[dec_index][i], match,
+                         capture_records[match][i]));
+      $display("capture mode: superblock %0d repeats the %0d records of superblock %0d",
+               dec_index, capture_count[dec_index], match);
+    end
+    dec_index++;
+    capture_area = 0;
+  endtask
+
   task automatic tick();
     logic [143:0] beat;
     logic [31:0]  draw;
@@ -493,6 +586,7 @@ module ardrossan_tb;
       reset_low_cycle = cycle;
     rst_n           = rst_drive;
     mbist_en        = mbist_drive;
+    test_mode       = test_drive;
     rst_low_history = {rst_low_history[14:0], ~rst_drive};
     reset_after     = rst_low_history[RESET_DEPTH + 1];
     in_reset        = reset_after;
@@ -504,17 +598,20 @@ module ardrossan_tb;
     // expected streams follow the reset
     if (check_switch && in_reset) begin
       check_switch     = 1'b0;
-      check_slot       = 1;
+      check_slot       = switch_slot;
       cand_index       = 0;
       dec_index        = 0;
       cand_packet_next = 0;
       dec_group_next   = 0;
+      capture_area     = 0;
+      for (int g = 0; g < CAPTURE_SB; g++)
+        capture_count[g] = 0;
     end
 
     // the source restarts in the first cycle after rst_n rises
     if (src_switch && rst_drive) begin
       src_switch   = 1'b0;
-      src_slot     = 1;
+      src_slot     = switch_slot;
       src_index    = 0;
       offering     = 1'b0;
       gap_left     = 0;
@@ -589,6 +686,9 @@ module ardrossan_tb;
       if (mbist_mode) begin
         if ($isunknown({mbist_done, mbist_fail}))
           fail($sformatf("cycle %0d: unknown MBIST output done=%b fail=%b", cycle, mbist_done, mbist_fail));
+        if (in_reset && (mbist_done !== 1'b0 || mbist_fail !== '0))
+          fail($sformatf("cycle %0d: in reset (rst_n low from cycle %0d) during MBIST, mbist_done=%b mbist_fail=%05h (both must be 0)",
+                         cycle, reset_low_cycle, mbist_done, mbist_fail));
         if ((mbist_fail & ~fail_allowed) != 0)
           fail($sformatf("cycle %0d: mbist_fail=%05h, only %05h may rise", cycle, mbist_fail, fail_allowed));
       end
@@ -625,8 +725,12 @@ module ardrossan_tb;
 
       if (cand_valid && cand_ready)
         check_cand();
-      if (dec_valid && dec_ready)
-        check_dec();
+      if (dec_valid && dec_ready) begin
+        if (capture_case[check_slot])
+          check_capture();
+        else
+          check_dec();
+      end
     end
 
     cand_held = armed && !in_reset && cand_valid && !cand_ready;
@@ -673,6 +777,9 @@ module ardrossan_tb;
     idle_watch       = 1'b0;
     rst_drive        = 1'b0;
     mbist_drive      = 1'b0;
+    test_drive       = 1'b0;
+    switch_slot      = 1;
+    capture_area     = 0;
     rst_low_history  = '0;
     reset_low_cycle  = 0;
     release_cycle    = 0;
@@ -720,6 +827,10 @@ module ardrossan_tb;
     fail_allowed     = '0;
     case_name[0]     = "none";
     case_name[1]     = "none";
+    capture_case[0]  = 1'b0;
+    capture_case[1]  = 1'b0;
+    for (int g = 0; g < CAPTURE_SB; g++)
+      capture_count[g] = 0;
     beat_count[0]    = 0;
     beat_count[1]    = 0;
     dec_count[0]     = 0;
@@ -741,6 +852,24 @@ module ardrossan_tb;
     src_enable    = 1'b1;
     idle_watch    = 1'b1;
     last_progress = cycle;
+  endtask
+
+  // rst_n low for low_cycles with the ports idle, test_mode set while it is
+  // low, and the source restarting with the case in slot in the first cycle
+  // after rst_n rises
+  task automatic restart(input int slot, input bit capture_mode, input int low_cycles);
+    src_enable   = 1'b0;
+    rst_drive    = 1'b0;
+    switch_slot  = slot;
+    check_switch = 1'b1;
+    repeat (2)
+      tick();
+    test_drive = capture_mode;
+    repeat (low_cycles - 2)
+      tick();
+    rst_drive  = 1'b1;
+    src_switch = 1'b1;
+    src_enable = 1'b1;
   endtask
 
   function automatic bit slot_done(input int slot);
@@ -941,7 +1070,61 @@ module ardrossan_tb;
       tick();
     $display("%0d ingress beats were taken while rst_n was low, up to the edge that reset the logic", early_beats);
     drain();
+
+    // Reset with nothing in flight, after the last beat of a superblock has
+    // gone through the current buffer, and the reset case again from the
+    // first cycle after rst_n rises. No record or list may appear between.
+    $display("cycle %0d: all records out, rst_n falls with the ports idle", cycle);
+    restart(1, 1'b0, MID_RESET);
+    while (!slot_done(1))
+      tick();
+    drain();
     pass();
+  endtask
+
+  // The config case, the capture case in capture mode, entered and left
+  // through reset, and the config case again in the functional mode.
+  task automatic run_config();
+    load_case(0, "config");
+    load_case(1, "capture", 1'b1);
+    cycle_limit = 30000 + (2 * beat_count[0] + beat_count[1]) * (32 / LANES);
+
+    start_reset();
+    while (!slot_done(0))
+      tick();
+    drain();
+
+    $display("cycle %0d: capture mode", cycle);
+    restart(1, 1'b1, RESET_DEPTH + 3);
+    while (!slot_done(1))
+      tick();
+    drain();
+    if (dec_index != dec_count[1])
+      fail($sformatf("capture mode: records of %0d superblocks, expected %0d", dec_index, dec_count[1]));
+
+    $display("cycle %0d: functional mode", cycle);
+    restart(0, 1'b0, RESET_DEPTH + 3);
+    while (!slot_done(0))
+      tick();
+    drain();
+    pass();
+  endtask
+
+  // one configuration read of IDENT, built here for the runs without a case
+  task automatic load_identity_read(input int slot);
+    logic [15:0] side;
+    side = {8'ha5, 5'd0, 1'b0, KIND_READ};
+    if (slot != 0)
+      fail("the identity read goes in slot 0");
+    ingress0[0]        = {side, 118'd0, 10'h3ff};
+    cand0[0]           = {CAND_REPLY, 1'b0, side[15:8], 10'h3ff, 9'd0, IDENT_VALUE};
+    case_name[slot]    = "identity read";
+    capture_case[slot] = 1'b0;
+    beat_count[slot]   = 1;
+    dec_count[slot]    = 0;
+    cand_count[slot]   = 1;
+    dec_groups[slot]   = 0;
+    list_packets[slot] = 0;
   endtask
 
   task automatic run_mbist(input string name);
@@ -959,7 +1142,7 @@ module ardrossan_tb;
     mbist_mode  = 1'b1;
     quiet_ports = 1'b1;
     probe_mode  = 1'b1;
-    cycle_limit = MBIST_LIMIT + 1000;
+    cycle_limit = MBIST_LIMIT + MBIST_RESET_AT + 1000;
 
     // mbist_en changes only while rst_n is low
     rst_drive = 1'b0;
@@ -967,6 +1150,21 @@ module ardrossan_tb;
       tick();
     mbist_drive = 1'b1;
     repeat (START_RESET)
+      tick();
+    rst_drive = 1'b1;
+    tick();
+    start_cycle = cycle;
+
+    // A reset in mid-run with mbist_en held high clears both outputs and
+    // starts the run again when it ends. A fault in the first words is
+    // found before the reset, so its fail bit is seen to clear.
+    repeat (MBIST_RESET_AT)
+      tick();
+    if (mbist_done !== 1'b0)
+      fail($sformatf("cycle %0d: mbist_done=%b %0d cycles into the run", cycle, mbist_done, MBIST_RESET_AT));
+    $display("cycle %0d: rst_n falls in mid-run, mbist_fail=%05h", cycle, mbist_fail);
+    rst_drive = 1'b0;
+    repeat (MID_RESET)
       tick();
     rst_drive = 1'b1;
     tick();
@@ -991,8 +1189,12 @@ module ardrossan_tb;
       fail($sformatf("mbist_fail=%05h at the end of the run, expected %05h", mbist_fail, fail_allowed));
     $display("MBIST done %0d cycles after the reset release, mbist_fail=%05h", done_cycle - start_cycle, mbist_fail);
 
-    // back to the functional mode: both MBIST outputs return to 0
-    rst_drive = 1'b0;
+    // Back to the functional mode: both MBIST outputs return to 0, and an
+    // identity read offered in the first cycle after rst_n rises is answered.
+    load_identity_read(0);
+    switch_slot  = 0;
+    check_switch = 1'b1;
+    rst_drive    = 1'b0;
     repeat (2)
       tick();
     mbist_drive = 1'b0;
@@ -1003,8 +1205,12 @@ module ardrossan_tb;
     probe_mode   = 1'b0;
     fail_allowed = '0;
     rst_drive    = 1'b1;
+    src_switch   = 1'b1;
+    src_enable   = 1'b1;
     repeat (50)
       tick();
+    if (!slot_done(0))
+      fail($sformatf("no reply to the identity read offered as rst_n rose (%0d candidate beats)", cand_index));
 
     $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
     pass();
@@ -1033,7 +1239,7 @@ module ardrossan_tb;
     case (test_name)
       "workload":    run_replay("workload", 1'b0, 1'b1, 1'b0);
       "stalls":      run_replay("stalls", 1'b1, 1'b0, 1'b0);
-      "config":      run_replay("config", 1'b0, 1'b0, 1'b0);
+      "config":      run_config();
       "edges":       run_replay("edges", 1'b0, 1'b0, 1'b1);
       "neighbours":  begin
         sweep_phase = 1;

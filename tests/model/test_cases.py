@@ -16,7 +16,12 @@ sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
 import ardrossan_model as m  # noqa: E402
 
-CASE_NAMES = ("workload", "config", "edges", "reset", "stalls", "neighbours")
+CASE_NAMES = ("workload", "config", "edges", "reset", "stalls", "neighbours", "capture")
+CAPTURE_CASES = ("capture",)
+
+
+def expected_file(name):
+    return "groups.hex" if name in CAPTURE_CASES else "dec.hex"
 
 
 def read_hex(path):
@@ -138,7 +143,7 @@ class AboveRowHandover(unittest.TestCase):
     def column_superblocks(self):
         engine = m.Engine()
         engine.run(read_ingress("edges"))
-        column = [sb for sb in engine.superblocks if sb.cfg.width == 64]
+        column = [sb for sb in engine.superblocks if sb.cfg.width == 64 and sb.header.sb_col == 0]
         self.assertGreaterEqual(len(column), 3)
         first = column[0].index
         for row, sb in enumerate(column):
@@ -243,8 +248,8 @@ class CommittedCases(unittest.TestCase):
     def test_replay_matches_expected_files(self):
         for name in CASE_NAMES:
             with self.subTest(case=name):
-                records, cand = m.run(read_ingress(name))
-                self.assertEqual(records, read_hex(os.path.join(CASES, name, "dec.hex")))
+                records, cand = m.run(read_ingress(name), capture=name in CAPTURE_CASES)
+                self.assertEqual(records, read_hex(os.path.join(CASES, name, expected_file(name))))
                 self.assertEqual(cand, read_hex(os.path.join(CASES, name, "cand.hex")))
                 counts = read_hex(os.path.join(CASES, name, "count.hex"))
                 self.assertEqual(counts, [len(read_ingress(name)), len(records), len(cand)])
@@ -254,7 +259,7 @@ class CommittedCases(unittest.TestCase):
             subprocess.run([sys.executable, os.path.join(REPOSITORY, "model", "make_cases.py"),
                             "--output", folder], check=True, stdout=subprocess.DEVNULL)
             for name in CASE_NAMES:
-                for file_name in ("ingress.hex", "dec.hex", "cand.hex", "count.hex"):
+                for file_name in ("ingress.hex", expected_file(name), "cand.hex", "count.hex"):
                     with self.subTest(case=name, file=file_name):
                         with open(os.path.join(folder, name, file_name)) as new, \
                                 open(os.path.join(CASES, name, file_name)) as old:

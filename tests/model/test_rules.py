@@ -413,5 +413,97 @@ class EngineRules(unittest.TestCase):
         self.assertEqual(engine.above_left[0], entry(3, 3, m.ALTREF))
 
 
+# ---------------------------------------------------------------- outside the frame
+
+class OutsideRules(unittest.TestCase):
+
+    def run_outside(self, sb_row, sb_col, width=64, height=192):
+        beats = [m.write_beat(1, m.ADDR_FRAME_SIZE, height << 16 | width)]
+        beats += [m.write_beat(1, m.ADDR_MV_COST + offset, 0) for offset in range(128)]
+        beats += superblock_beats(1, sb_row, sb_col, flat_superblock(), frame_start=1)
+        engine = m.Engine()
+        return engine, engine.run(beats)
+
+    def test_no_record_and_negative_limits(self):
+        # x0 = 192 and y0 = 256 in a 64 x 192 frame: limits 8 * (64 - 192 + 16)
+        # and 8 * (192 - 256 + 16), both below the zero vectors
+        engine, (records, cand) = self.run_outside(4, 3)
+        self.assertEqual(records, [])
+        self.assertEqual(cand[0], 1 << 60 | 1 << 59 | 4 << 52 | 3 << 45)
+        mv = m.unsigned(-384, 15) << 45 | m.unsigned(-896, 15) << 30 \
+            | m.unsigned(-384, 15) << 15 | m.unsigned(-896, 15)
+        self.assertEqual(cand[1:], [(4 + ref) << 60 | mv for ref in range(3)])
+        self.assertEqual(engine.left[1], [m.OUTSIDE_ENTRY] * 8)
+
+    def test_reach(self):
+        # the column limit must stay above -16,384: x0 below width + 2,064
+        self.run_outside(0, 33)
+        with self.assertRaises(m.ModelError):
+            self.run_outside(0, 34)
+        with self.assertRaises(m.ModelError):
+            self.run_outside(36, 0)
+
+    def test_entries_left_behind_are_not_used(self):
+        engine, _ = self.run_outside(0, 2)
+        with self.assertRaises(m.ModelError):
+            engine.run(superblock_beats(1, 0, 3, flat_superblock()))
+
+
+# ---------------------------------------------------------------- capture mode
+
+class CaptureRules(unittest.TestCase):
+
+    def test_fold(self):
+        # data bit i XOR bit i mod 10 of {we, ce, address}
+        self.assertEqual(m.bypass_fold(0, 12, 0), 1 << 8)
+        self.assertEqual(m.bypass_fold(0, 20, 0x81, write=1), 1 << 0 | 1 << 7 | 1 << 8 | 1 << 9
+                         | 1 << 10 | 1 << 17 | 1 << 18 | 1 << 19)
+        self.assertEqual(m.bypass_fold(0xFFF, 12, 0xFF, enable=0), 0x0FF ^ 0xFFF ^ 0xC00)
+
+    def test_mv_cost_reply(self):
+        # stream 1, component 1, bin 5: table address 0xC5, data field 0xABC
+        engine = m.Engine(capture=True)
+        side, data = m.read_beat(1, m.mv_cost_address(1, 5), 0x3C)
+        engine.push(side, data | 0x12345ABC << 32)
+        expected = (0xABC ^ 0xC5 ^ 1 << 8 ^ 1 << 10) & 0xFFF
+        self.assertEqual(engine.cand, [m.reply_word(1, 0x3C, m.mv_cost_address(1, 5), expected)])
+
+    def test_register_reads_are_exact(self):
+        engine = m.Engine(capture=True)
+        engine.push(*m.write_beat(0, m.ADDR_LAMBDA, 99))
+        engine.push(*m.read_beat(0, m.ADDR_LAMBDA, 1))
+        engine.push(*m.read_beat(0, m.ADDR_IDENT, 2))
+        self.assertEqual(engine.cand, [m.reply_word(0, 1, m.ADDR_LAMBDA, 99),
+                                       m.reply_word(0, 2, m.ADDR_IDENT, m.IDENT_VALUE)])
+
+    def test_frame_start_list_and_groups(self):
+        beats = []
+        for _ in range(4):
+            beats += superblock_beats(0, 0, 0, flat_superblock(), frame_start=1)
+        groups, cand = m.run(beats, capture=True)
+        self.assertEqual(cand, [1 << 60, 4 << 60, 5 << 60, 6 << 60] * 4)
+        # only the fourth has two like superblocks before it, the first of
+        # them after another superblock
+        self.assertEqual(groups, [0xFFFF << 16 | 64] * 3 + [2 << 16 | 64])
+
+    def test_other_lists_and_entries_are_not_specified(self):
+        engine = m.Engine(capture=True)
+        with self.assertRaises(m.ModelError):
+            engine.run(superblock_beats(0, 0, 1, flat_superblock()))
+        engine = m.Engine(capture=True)
+        engine.run(superblock_beats(0, 0, 0, flat_superblock(), frame_start=1))
+        self.assertEqual(engine.left[0], [m.UNKNOWN_ENTRY] * 8)
+        self.assertEqual(engine.above_left[0], m.UNKNOWN_ENTRY)
+
+    def test_beats_between_break_the_repeat(self):
+        beats = []
+        for index in range(4):
+            if index == 2:
+                beats.append(m.read_beat(0, m.ADDR_IDENT, 0))
+            beats += superblock_beats(0, 0, 0, flat_superblock(), frame_start=1)
+        groups, _ = m.run(beats, capture=True)
+        self.assertEqual([g >> 16 for g in groups], [0xFFFF] * 4)
+
+
 if __name__ == "__main__":
     unittest.main()
