@@ -112,6 +112,10 @@ include scripts/handoff_checks.mk
 # Scan shift, four-state and the own sign-off checks
 include scripts/checks.mk
 
+# Proofs that the surviving mutants change no port
+MUTANT_PROOFS_MK ?= tools/mutant_proofs.mk
+include $(MUTANT_PROOFS_MK)
+
 # ---------------------------------------------------------------- project
 
 .PHONY: ci cases signoff
@@ -128,11 +132,13 @@ FORCE:
 
 # Whole sign-off: the block from RTL to GDS, the sign-off command on it, then
 # the project's own checks. Both parts run even when the first one fails.
-SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: gds timing
 	@status=0; \
-	signoff run signoff/ardrossan.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ardrossan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
