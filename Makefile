@@ -108,6 +108,7 @@ clean-flow:
 # Clock tree, routing, GDS and hand-off views, with the pin list and GDS checks
 include flow/backend.mk
 include scripts/handoff_checks.mk
+include scripts/handoff_sdc.mk
 
 # Scan shift, four-state and the own sign-off checks
 include scripts/checks.mk

@@ -29,7 +29,6 @@ route:          $(FLOW_DIR)/9_route.odb
 eco:            $(FLOW_DIR)/10_eco.odb
 finish:         $(FLOW_DIR)/final.odb
 gds:            $(FLOW_DIR)/final.gds
-handoff:        $(HANDOFF_DIR)/ardrossan.lef
 picture-routed: $(FLOW_DIR)/picture_routed.stamp
 
 # ---------------------------------------------------------------- stages
@@ -77,19 +76,74 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.gds.stamp
 
 # ---------------------------------------------------------------- hand-off views
 
-# One session a corner, so that each timing model holds its own corner alone
-$(HANDOFF_DIR)/handoff.stamp: $(FLOW_DIR)/final.odb $(LIB_TYPICAL) FORCE
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	@$(STAMP) $@ $(BACKEND_COMMON) flow/handoff.tcl $(FLOW_DIR)/final.odb
+HANDOFF_MODES   = func mbist capture shift
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_THREADS ?= 4
+HANDOFF_LIB_DIR  = $(HANDOFF_DIR)/work/liberty
+HANDOFF_LOGS     = $(HANDOFF_DIR)/work/logs
 
-$(HANDOFF_DIR)/ardrossan.lef: $(HANDOFF_DIR)/handoff.stamp $(FLOW_DIR)/final.gds
-	@for corner in slow typical fast; do \
-	    echo "views $$corner"; \
-	    HANDOFF_CORNER=$$corner FLOW_SCRIPT=flow/handoff.tcl $(PNR) flow/run.tcl \
-	        < /dev/null > $(LOGS)/handoff_$$corner.log 2>&1 \
-	        || { tail -n 30 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+# The falling clock arc of each clock gate carries a when condition. Where it
+# holds (SE or ENA at 1, as test_mode sets in capture and shift), OpenSTA
+# takes that arc alone and passes no rising edge, so that every gated
+# register would go unclocked. The hand-off is timed with a copy of the kit's
+# sequential library without that condition.
+GATE_WHEN = /combinational_fall;$$/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}
+
+$(HANDOFF_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '$(GATE_WHEN)' $< > $@.part
+	@cmp -s $< $@.part && { echo "no clock gate condition in $<"; exit 1; } || mv $@.part $@
+
+handoff_libs = $(patsubst $(KIT_LIB_DIR)/%,$(HANDOFF_LIB_DIR)/%,$(filter $(call sequence_lib,$(1)),$(2))) \
+               $(filter-out $(call sequence_lib,$(1)),$(2))
+HANDOFF_LIB_SLOW    = $(call handoff_libs,SS,$(LIB_SLOW))
+HANDOFF_LIB_TYPICAL = $(call handoff_libs,TT,$(LIB_TYPICAL))
+HANDOFF_LIB_FAST    = $(call handoff_libs,FF,$(LIB_FAST))
+
+handoff_session = HANDOFF_SDC=$(SDC_FILE) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+    FLOW_LIBERTY="$(HANDOFF_LIB_SLOW)" FLOW_LIBERTY_TYPICAL="$(HANDOFF_LIB_TYPICAL)" \
+    FLOW_LIBERTY_FAST="$(HANDOFF_LIB_FAST)" FLOW_SCRIPT=flow/handoff.tcl $(PNR) flow/run.tcl \
+    < /dev/null > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/handoff.stamp: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(LIB_TYPICAL) FORCE
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@$(STAMP) $@ $(BACKEND_COMMON) $(SDC_FILE) flow/handoff.tcl flow/handoff_parasitics.tcl flow/handoff_reference.tcl \
+	    $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
+
+# The reference register of the port budgets, one OpenROAD session for each
+# mode and corner. The router's arrivals differ from OpenSTA's by about 0.1 ps,
+# enough to pick another register near the mean, whose early and late arrival
+# then differ from sign-off's by up to 3 ps.
+HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/work/reference_$(mode)_%.txt))
+HANDOFF_LIBERTY_slow    = $(HANDOFF_LIB_SLOW)
+HANDOFF_LIBERTY_typical = $(HANDOFF_LIB_TYPICAL)
+HANDOFF_LIBERTY_fast    = $(HANDOFF_LIB_FAST)
+
+$(HANDOFF_DIR)/work/reference_%.txt:
+	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$(SDC_FILE) \
+	    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(word 2,$(subst _, ,$*)))" \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff_reference.tcl \
+	    < /dev/null > $(HANDOFF_LOGS)/reference_$*.log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/reference_$*.log; exit 1; }
+	@grep "^reference" $(HANDOFF_LOGS)/reference_$*.log
+
+# The router's own extraction gave 8% more capacitance than sign-off's and no
+# cut resistance, so OpenROAD extracts as sign-off does. The constraints of
+# each mode come next, since the views are timed with those of func.
+$(HANDOFF_DIR)/ardrossan.lef: $(HANDOFF_DIR)/handoff.stamp $(FLOW_DIR)/final.gds \
+        $(HANDOFF_LIB_SLOW) $(HANDOFF_LIB_TYPICAL) $(HANDOFF_LIB_FAST)
+	@echo "parasitics"
+	@$(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl \
+	    < /dev/null > $(HANDOFF_LOGS)/parasitics.log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/parasitics.log; exit 1; }
+	@rm -f $(HANDOFF_REFERENCES)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) $(HANDOFF_REFERENCES)
+	@for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_STEP=constraints HANDOFF_MODE=$$mode $(call handoff_session,constraints_$$mode); \
 	done
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "views $$corner"; \
+	    HANDOFF_STEP=views HANDOFF_CORNER=$$corner $(call handoff_session,views_$$corner); \
+	    grep "^worst slack" $(HANDOFF_LOGS)/views_$$corner.log; \
+	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	@ls $(HANDOFF_DIR)
 
@@ -103,3 +157,9 @@ $(FLOW_DIR)/picture_routed.stamp: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	@ls -l $(PICTURE)
 
 FORCE:
+
+# ---------------------------------------------------------------- hand-off target
+
+# The pin list and the GDS check follow the views, so that make -j keeps the order
+handoff: $(HANDOFF_DIR)/ardrossan.lef
+	@$(MAKE) --no-print-directory pin-list gds-check

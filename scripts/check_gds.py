@@ -79,42 +79,36 @@ def layer_names(path):
 
 
 def group_map(path):
-    """Rows of the MBIST group map: the table under section 3 of the integration notes."""
+    """Rows of the MBIST group map: the one table of the integration notes
+    whose columns are Bit, Wrapper instance, Macro and Group."""
     lines = pathlib.Path(path).read_text().splitlines()
-    start = None
-    for index in range(len(lines) - 1):
-        if re.match(r"^3 \S", lines[index]) and re.match(r"^=+$", lines[index + 1]):
-            start = index + 2
-            break
-    if start is None:
-        raise ViewError(f"{path}: no section 3")
-    rules = []
-    for index in range(start, len(lines)):
-        if re.match(r"^\d+ \S", lines[index]) and index + 1 < len(lines) and re.match(r"^=+$", lines[index + 1]):
-            break
-        if re.match(r"^=+( +=+)+ *$", lines[index]):
-            rules.append(index)
-            if len(rules) == 3:
-                break
-    if len(rules) != 3:
-        raise ViewError(f"{path}: no table in section 3")
-    spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[rules[0]])]
+    rule = re.compile(r"^=+( +=+)+ *$")
 
-    def cells(line):
+    def cells(line, spans):
         values = []
         for number, (begin, end) in enumerate(spans):
             stop = spans[number + 1][0] if number + 1 < len(spans) else len(line)
             values.append(line[begin:stop].strip().strip("`"))
         return values
 
-    header = cells(lines[rules[0] + 1])
-    if header != ["Bit", "Wrapper instance", "Macro", "Group"]:
-        raise ViewError(f"{path}: section 3 table has columns {header}")
+    found = []
+    for index in range(len(lines) - 2):
+        if rule.match(lines[index]) and rule.match(lines[index + 2]) and lines[index] == lines[index + 2]:
+            spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[index])]
+            if cells(lines[index + 1], spans) == ["Bit", "Wrapper instance", "Macro", "Group"]:
+                found.append((index, spans))
+    if len(found) != 1:
+        raise ViewError(f"{path}: {len(found)} tables with the columns of the group map, 1 expected")
+    index, spans = found[0]
+    closing = next((number for number in range(index + 3, len(lines)) if lines[number] == lines[index]), None)
+    if closing is None:
+        raise ViewError(f"{path}: the group map table does not end")
+    rules = [index, index + 2, closing]
     rows = []
     for line in lines[rules[1] + 1:rules[2]]:
         if not line.strip():
             continue
-        bit, wrapper, macro, group = cells(line)
+        bit, wrapper, macro, group = cells(line, spans)
         if not bit.isdigit():
             raise ViewError(f"{path}: group map row not understood: {line.strip()}")
         rows.append({"bit": int(bit), "wrapper": wrapper, "macro": macro, "group": group})

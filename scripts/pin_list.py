@@ -95,9 +95,15 @@ proc create_clock {args} { ::pin_list::record create_clock {*}$args }
 proc set_case_analysis {value objects} { ::pin_list::record case $value $objects }
 proc set_input_delay {args} { ::pin_list::record input_delay {*}$args }
 proc set_output_delay {args} { ::pin_list::record output_delay {*}$args }
-foreach command {set_clock_uncertainty set_timing_derate set_driving_cell set_load} {
+proc all_clocks {} { list {clock *} }
+proc get_pins {patterns} { lmap pattern $patterns { list pin $pattern } }
+foreach command {set_clock_uncertainty set_timing_derate set_driving_cell set_load
+                 set_propagated_clock set_operating_conditions} {
     proc $command {args} {}
 }
+# The hand-off SDCs name the reference register of one corner; any corner
+# gives the same budgets
+set ::corner SS
 proc at_mean_arrival {clock} { list -clock $clock }
 rename source ::pin_list::source
 proc source {file} { ::pin_list::record source $file }
@@ -114,7 +120,7 @@ def read_sdc(path):
 
     The SDC runs in a plain Tcl interpreter whose timing commands only record
     their arguments, so no timing tool or netlist is needed. The clock
-    arrival helper that the SDC sources is replaced by its value before the
+    arrival procedure that the SDC sources is replaced by its value before the
     clock tree, a bare -clock option, which does not change a delay value.
     """
     import tkinter
