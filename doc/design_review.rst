@@ -202,3 +202,48 @@ specification, and the status names the test that shows it.
      - ``make mutant-proofs`` (run ``mutant_proofs``), whose bad case, the
        clamp mutant, is seen to fail at ``cand_data``.
      - open: 28 of 30 caught (bar 26), both survivors unproved
+   * - H1
+     - The hand-off constraints sourced a procedure of the sign-off command
+       by its absolute path to find the clock arrival that the port budgets
+       count from, so an integrator with only the views and the kit could
+       not read them.
+     - serious
+     - Each mode's SDC is written with every number in place. It names the
+       register nearest the mean arrival for each corner, with that
+       register's early, late and mean arrival, and selects it by the Tcl
+       variable ``corner``. The SPEF is extracted as sign-off extracts it.
+     - ``make handoff-sdc-check``: each mode at each corner in a fresh
+       timing session with the kit's Liberty, the macros' views, the
+       hand-off netlist and SPEF, against sign-off's slack at every endpoint
+       within 1 ps. Its bad case tightens one budget by 20 ps.
+     - passed, every endpoint within 0.000 ps; the bad case fails on those
+       65 outputs alone (run ``handoff_sdc``)
+   * - H2
+     - The timing model at SS showed ``in_side[9]`` hold at -7 ps, which
+       sign-off, with the ports' driving cell, does not see.
+     - minor
+     - The model takes no notice of driving cells, so the views cannot be
+       built with sign-off's driver. The views are now written from the
+       sign-off parasitics (the router's own extraction gave 8% more
+       capacitance), each states its conditions, and the integration notes
+       give the figures with the driver in place and the hold of the
+       ``in_side`` inputs that the views read up to 11.2 ps better than flat
+       timing.
+     - ``make handoff-views-check``: each view in a wrapper with the driver
+       at every input and the budgets from the stated arrivals. Its bad case
+       sets the SS arrival to 0.
+     - passed, no negative slack at any corner, ``in_side[9]`` hold +75.7 ps
+       at SS; the bad case fails on 156 ports (run ``handoff_sdc``)
+   * - H3
+     - The GDS keeps the fakeram macros as black boxes, and nothing told the
+       integrator which cells to merge or showed that the GDS matched the
+       abstract and the group map.
+     - minor
+     - The integration notes name the three memory cells, the top cell and
+       the layers. A script reads the GDS and checks its top cell, its pin
+       labels against the LEF abstract, and the macro references against
+       the DEF and the MBIST group map.
+     - ``make gds-check``, within ``make handoff``. Its bad cases rename one
+       pin label and give one memory the wrong macro in a copy of the map.
+     - passed, 327 labels and 17 macros; both bad cases fail on their own
+       fault (layout of the release run)
