@@ -28,3 +28,5 @@ cts_trunk_evened,2026-12-21,8e16faa,8_route_global,10.6,0.0,11.5,1,not run,not r
 drc_macro_pins,2026-12-21,0c448ea,final GDS (main routed database restreamed),35.6,0.0,14.4,0,0 M4.S.2 counted in 17 pin-edge windows (1222 before),not read,not read,not read
 ir_channel_rails,2026-12-21,3e301c8,final GDS (power ir grid signed off),41.0,0.0,12.8,0,0 router violations (sign-off drc not run),not read,not read,not read
 signoff_713ebce,2026-12-21,713ebce,final (sign-off),64.0,0.0,11.4,0,0,12632.2,54.47,59.93
+signoff_f37ebf2,2026-12-21,f37ebf2 (bench of the working tree),final (sign-off FAIL: pending row under which nothing failed),64.0,0.0,11.4,0,0,12632.2,54.47,59.93
+signoff_release,2026-12-21,41c0d71,final (SIGNOFF PASS),64.0,0.0,11.4,0,0,12632.2,54.47,59.93
