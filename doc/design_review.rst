@@ -55,9 +55,11 @@ last result of that test or run, with the commit that gave it.
        bypass select.
      - serious
      - The three static pins drive buffer trees straight to their loads.
-     - Scan shift simulation of every chain on the routed netlist; capture
-       mode timed with ``test_mode`` at 1.
-     - passed: scan flush of all 12 chains on the routed netlist, capture timed by sign-off (713ebce)
+     - Scan shift and scan capture simulation of every chain on the routed
+       netlist; capture mode timed with ``test_mode`` at 1.
+     - passed: scan flush of all 12 chains and scan capture through all 17
+       collars on the routed netlist, capture timed by sign-off (run
+       ``signoff_release``)
    * - R5
      - In the last superblock row of an 8K or 4K frame the plan could send a
        partition that VP9 cannot code.
