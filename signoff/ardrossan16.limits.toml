@@ -104,3 +104,9 @@ max = 40
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 15999
+
+# outline at the derivative's RTL freeze: 54% utilization after macros and
+# 1.5 um halos, twice as wide as high (die 278.10 x 139.05 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38670
