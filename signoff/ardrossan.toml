@@ -7,6 +7,11 @@ include = "signoff/ardrossan.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The size check allows 1.5 times the planned cells; the block is held to the
+# ceiling of 100,000 itself
+[limits]
+size_ratio = 1.0
+
 # A finished layout can be copied aside and judged there with -D layout=DIR
 [vars]
 netlist = "build/synth"
