@@ -144,6 +144,30 @@ $(TIMING_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
 	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $* --mode func \
 	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) --out $@
 
+# Ten worst setup paths at SS and hold paths at FF of every mode, for the
+# release record; sign-off's own reports hold five
+WORST_COUNT   ?= 10
+WORST_DIR     ?= $(CHECK_DIR)/worst
+WORST_MODES   ?= func mbist capture shift
+WORST_REPORTS  = $(foreach mode,$(WORST_MODES),$(WORST_DIR)/$(mode)/SS.tsv $(WORST_DIR)/$(mode)/FF.tsv)
+
+.PHONY: worst-paths worst-sessions
+worst-paths:
+	@$(MAKE) --no-print-directory -j 4 worst-sessions
+	@for mode in $(WORST_MODES); do for corner in SS FF; do \
+	    mkdir -p $(WORST_DIR)/table/$$mode/$$corner; \
+	    ln -sf ../../../$$mode/$$corner.setup.rpt $(WORST_DIR)/table/$$mode/$$corner/setup.rpt; \
+	    ln -sf ../../../$$mode/$$corner.hold.rpt $(WORST_DIR)/table/$$mode/$$corner/hold.rpt; \
+	done; done
+	$(PYTHON) scripts/worst_paths.py $(WORST_DIR)/table --count $(WORST_COUNT) | tee $(WORST_DIR)/worst_paths.txt
+
+worst-sessions: $(WORST_REPORTS)
+
+$(WORST_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
+	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $(notdir $*) --mode $(patsubst %/,%,$(dir $*)) \
+	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) \
+	    --worst $(WORST_COUNT) --out $@
+
 FORCE:
 
 $(SIGNOFF_DIR)/report.json:

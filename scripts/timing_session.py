@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--out", required=True, help="table to write")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--worst", type=int, default=0,
+                        help="also write the N worst setup and hold paths beside the table")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -73,6 +75,8 @@ def main():
     out = Path(args.out)
     inputs = "\t".join(["inputs", args.mode, args.corner, sha256(args.netlist),
                         sha256(Path(args.signoff) / "report.json"), sha256(SESSION)])
+    if args.worst:
+        inputs += f"\tworst {args.worst}"
     if out.is_file():
         with open(out) as handle:
             if handle.readline().rstrip("\n") == inputs:
@@ -84,6 +88,10 @@ def main():
                        SESSION_LIBS="\n".join(libraries), SESSION_SPEF=spef, SESSION_MODE=args.mode,
                        SESSION_OUT=str(partial.resolve()),
                        SESSION_PATHS=str(out.with_suffix(".paths.rpt").resolve()))
+    if args.worst:
+        environment.update(SESSION_WORST=str(args.worst),
+                           SESSION_WORST_SETUP=str(out.with_suffix(".setup.rpt").resolve()),
+                           SESSION_WORST_HOLD=str(out.with_suffix(".hold.rpt").resolve()))
     # The session runs in the table's folder, so a relative settings variant
     # is named from the project's root
     variant = environment.get("FLOW_SETTINGS_VARIANT", "")

@@ -154,5 +154,13 @@ if {[info exists ::env(SESSION_PATHS)]} {
     }
 }
 
+# Worst paths of the mode, one a endpoint
+if {[info exists ::env(SESSION_WORST)]} {
+    report_checks -path_delay max -group_path_count $::env(SESSION_WORST) -endpoint_path_count 1 \
+        -format full -digits 4 > $::env(SESSION_WORST_SETUP)
+    report_checks -path_delay min -group_path_count $::env(SESSION_WORST) -endpoint_path_count 1 \
+        -format full -digits 4 > $::env(SESSION_WORST_HOLD)
+}
+
 emit end
 close $out
