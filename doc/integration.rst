@@ -42,8 +42,8 @@ The 16-lane derivative has the same cell name, ports, pin order and modes in
 an outline of 278.10 um by 139.05 um, with its own pin positions. ``make
 handoff CONFIG=ardrossan16`` builds its views under
 ``build/ardrossan16/handoff``, and *Ardrossan-MD pin list at 16 lanes* gives
-its pins. Its figures are those of the specification, section 10. The rest of
-these notes describes release 1.0 at 8 lanes.
+its pins. *Ardrossan-MD integration notes at 16 lanes* give its figures. The
+rest of these notes describes release 1.0 at 8 lanes.
 
 2 Pins
 ======

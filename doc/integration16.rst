@@ -1,0 +1,220 @@
+.. ============================================================================
+.. integration16.rst
+.. Notes for the pipe integrator, 16 lanes
+.. ============================================================================
+
+================================================
+Ardrossan-MD integration notes at 16 lanes
+================================================
+
+1 Hand-off views
+================
+
+The 16-lane derivative is delivered flat as one level, ``ardrossan``, a die of
+278.10 um by 139.05 um with its origin at the south-west corner. It has the
+cell name, ports, pin order, modes, memories and self-test of the 8-lane block
+(*Ardrossan-MD integration notes*), with its own outline, pin positions,
+timing and power. ``make handoff CONFIG=ardrossan16`` builds the views below
+under ``build/ardrossan16/handoff`` from the routed layout. The figures in
+these notes come from the release run of version 1.1 recorded in
+*Ardrossan-MD release notes*, section 5, unless a section names another run.
+
+========  ==================================  ===============  ====================================
+View      File under ``handoff``              Make target      Content
+========  ==================================  ===============  ====================================
+GDS       ``ardrossan.gds``                   ``gds``          Routed layout, macros as black boxes
+LEF       ``ardrossan.lef``                   ``handoff``      Abstract, pins on their edges
+Liberty   ``ardrossan_<corner>.lib``          ``handoff``      Timing model at SS, TT and FF
+Netlist   ``ardrossan.v``                     ``handoff``      Routed netlist, taps and fill left out
+SPEF      ``ardrossan_<corner>.spef``         ``handoff``      Parasitics, as sign-off extracts them
+SDC       ``ardrossan_<mode>.sdc``            ``handoff``      Constraints of each mode
+Pin list  *Ardrossan-MD pin list at 16        ``pin-list``     Every port bit with pin, budget, role
+          lanes*
+========  ==================================  ===============  ====================================
+
+Every make target above takes ``CONFIG=ardrossan16``. The corners are
+``slow``, ``typical`` and ``fast`` and the modes ``func``, ``mbist``,
+``capture`` and ``shift``. Each Liberty view is written in a timing session
+of its own corner, so that a fast view never carries slow delays. ``make
+handoff`` also runs the pin list and the GDS check (section 9), and ``make
+handoff-sdc-check`` compares each mode's SDC with the sign-off (section 8).
+
+2 Pins
+======
+
+The pin list, *Ardrossan-MD pin list at 16 lanes*, gives every port bit with
+its edge, layer, position, budget in each mode and role in each mode. It is
+generated from the derivative's final DEF and checked against its LEF
+abstract. The edges, layers and bit counts are those of the 8-lane block. The
+west edge holds the ingress (146 bits, 1.260 um to 112.668 um from the south)
+and the candidate egress (66 bits) on M4, the east edge the decision egress
+(66 bits) on M4, and the south edge the clock (at x = 150.156 um), reset, scan
+and self-test pins on M5. The north edge has no pins. The supplies ``VDD``
+and ``VSS`` are the block's M7 straps.
+
+3 Clock
+=======
+
+``clk`` is the only clock and enters at the south edge. The table gives the
+tree's insertion delay from the ``clk`` pin to the register clock pins and the
+spread among those pins, from the project's clock check on the sign-off
+parasitics.
+
+======  ==================  ========================  =================  ======================
+Corner  Mean arrival (ps)   Arrival range (ps)        Register skew      Macro clock pins
+                                                      (ps)               against mean (ps)
+======  ==================  ========================  =================  ======================
+SS      250.4               237.7 to 292.1            37.9               +14.0 to +41.7
+TT      183.0               173.4 to 212.9            26.9               +10.1 to +29.9
+FF      146.1               137.9 to 170.5            21.0               +6.4 to +24.4
+======  ==================  ========================  =================  ======================
+
+The port budgets count from the mean register arrival, as at 8 lanes. At the
+pipe, the clock at the block's ``clk`` pin must lead the clock of the
+neighbouring registers by the mean arrival of the corner, which is 12 ps
+(SS) to 9 ps (FF) shorter than at 8 lanes.
+
+4 Reset and boot self-test
+==========================
+
+Reset, the boot sequence and the rules for ``mbist_en`` and ``test_mode`` are
+those of the 8-lane block. ``mbist_done`` rises 2,572 cycles after the
+release of ``rst_n`` at 16 lanes too (bench run ``test=mbist`` and the
+self-test check on the routed netlist), within the SoC's boot slot of 16,000
+cycles.
+
+The derivative has the same 17 memories in the same three group pipelines,
+and its netlist uses the instance names of the table below. Each memory sits
+in a wrapper that holds its collar, and the macro inside is ``u_ram``. The GDS
+check reads this table and finds each macro where the derivative's DEF
+places it.
+
+====  ===================================  ================  ======
+Bit   Wrapper instance                     Macro             Group
+====  ===================================  ================  ======
+0     ``u_front.u_current.u_buffer0``      fakeram_256x128   west
+1     ``u_front.u_current.u_buffer1``      fakeram_256x128   west
+2     ``u_tree.u_grid.u_bank_s0_q0``       fakeram_256x64    middle
+3     ``u_tree.u_grid.u_bank_s0_q1``       fakeram_256x64    middle
+4     ``u_tree.u_grid.u_bank_s0_q2``       fakeram_256x64    middle
+5     ``u_tree.u_grid.u_bank_s0_q3``       fakeram_256x64    middle
+6     ``u_tree.u_grid.u_bank_s1_q0``       fakeram_256x64    middle
+7     ``u_tree.u_grid.u_bank_s1_q1``       fakeram_256x64    middle
+8     ``u_tree.u_grid.u_bank_s1_q2``       fakeram_256x64    middle
+9     ``u_tree.u_grid.u_bank_s1_q3``       fakeram_256x64    middle
+10    ``u_tree.u_selector.u_best0``        fakeram7_256x32   east
+11    ``u_tree.u_selector.u_best1``        fakeram7_256x32   east
+12    ``u_context.u_rate.u_table``         fakeram7_256x32   east
+13    ``u_context.u_mvlist.u_above0``      fakeram_256x64    east
+14    ``u_context.u_mvlist.u_above1``      fakeram_256x64    east
+15    ``u_context.u_mvlist.u_above2``      fakeram_256x64    east
+16    ``u_context.u_mvlist.u_above3``      fakeram_256x64    east
+====  ===================================  ================  ======
+
+The self-test check on the derivative's routed netlist planted one stuck-at
+fault in each of the 17 macros in turn. Each was reported on its own bit
+alone, and every run ended at 2,572 cycles.
+
+5 Scan
+======
+
+The derivative has the twelve scan chains and the shift and capture modes of
+the 8-lane block. Chains 5 and 11 hold 1,559 flops and the other ten 1,558,
+18,698 in all. Chains of odd length (5 and 11) invert their data from
+``scan_in`` to ``scan_out``, because the scan flops have only an inverted
+output. The scan shift check flushes all twelve chains on the routed netlist,
+and the scan capture check shows every memory input at its bypass register.
+
+6 Power
+=======
+
+The supply pins are 26 ``VDD`` and 26 ``VSS`` straps on M7, 0.544 um wide and
+10.8 um apart. The drop analysis feeds each rail where the pipe's M8 straps,
+50 um apart, land on every M7 strap at y = 19.1, 69.1 and 119.1 um from the
+block's south edge, 78 points a rail.
+
+The table gives the power at the workload and the static drop.
+
+================================  ===============  ===============
+Figure                            8 lanes          16 lanes
+================================  ===============  ===============
+Power, workload run (mW)          110.2            112.1
+Of which the 17 macros (mW)       90.5             90.5
+Static drop, worst rail           1.58% (11.1 mV)  1.54% (10.7 mV)
+Left for the pipe above M7        0.42% (2.9 mV)   0.46% (3.3 mV)
+================================  ===============  ===============
+
+The limit is 2% of 0.7 V per rail for the whole path from the bump to the
+cell. The derivative takes 1.54% of it from its M7 straps down, so the pipe's
+grid must keep its own drop to the landing points within the 0.46% that is
+left.
+
+7 Throughput and latency
+========================
+
+At 16 lanes the ingress takes one beat a cycle. A superblock takes 3,330
+cycles against the target of 3,400, so one engine carries two 4K60 streams or
+one 8K30 stream. From the last ingress beat of a superblock to the first beat
+of its decision takes 48 cycles (limit 96), and from that beat to the next
+superblock's list leaving west 8 cycles (limit 40). The figures come from the
+workload run of the testbench at 16 lanes.
+
+Configuration between two superblocks holds the ingress for two cycles a
+register write and ten an MV_COST write. Up to 33 register writes (66 cycles
+of configuration beats) between superblocks keep the list loop within its 40
+cycles, as at 8 lanes (specification, section 10.5). A full configuration of
+one stream is 111 beats and 894 cycles, and the first superblock behind it
+sends its list 21 cycles after its header (specification, section 10.6).
+
+8 Constraints and timing views
+==============================
+
+The SDCs have the form of the 8-lane ones: one file a mode, standing alone,
+with the clock, uncertainty, derates, case analysis, driving cell and load,
+and every port budget, and the Tcl variable ``corner`` must be set to ``SS``,
+``TT`` or ``FF`` before a file is read. The budgets are those of the
+interface document. The reference registers and their arrivals differ, and
+the func file states the ones below.
+
+======  ==========  =========  =========  ======================================================
+Corner  Early (ps)  Late (ps)  Mean (ps)  Reference register clock pin
+======  ==========  =========  =========  ======================================================
+SS      228.365     272.455    250.410    ``u_front.u_lanes.acc_sad[7]$_DFF_P_/CLK``
+TT      169.566     196.429    182.997    ``u_tree.u_grid.u_bank_s0_q2.rdata_q[47]$_DFF_P_/CLK``
+FF      135.572     156.635    146.103    ``u_context.u_rate.difference[78]$_DFFE_PP_/CLK``
+======  ==========  =========  =========  ======================================================
+
+Read in a fresh OpenSTA session with the kit's Liberty of the corner, the
+macros' Liberty, the hand-off netlist and the corner's SPEF, each mode's SDC
+gives the sign-off's slack at every endpoint to 0.000 ps. The table gives the
+worst slack of each mode.
+
+=======  =================  =================
+Mode     Setup at SS (ps)   Hold at FF (ps)
+=======  =================  =================
+func     +54.2              +12.1
+mbist    +54.2              +12.1
+capture  +54.2              +12.2
+shift    +2,507.0           +12.2
+=======  =================  =================
+
+The clock-gate ``when`` condition and the tap and fill cells that the netlist
+leaves out are handled as at 8 lanes. With the BUFx4_ASAP7_75t_R driver at
+every input, no port of any view has a negative setup or hold slack (worst
+hold +46.5 ps at SS, +27.7 ps at TT and +14.1 ps at FF, each at
+``in_side[10]``). Against the flat sign-off, the views read the hold of the
+``in_side`` inputs up to 4.5 ps better at SS (3.8 ps at TT and 3.4 ps at FF).
+A pipe that times the block from the views alone should keep that much hold
+margin at those inputs, or time them flat with the netlist and SPEF.
+
+9 GDS merge
+===========
+
+The GDS merge is that of the 8-lane block: one top cell, ``ardrossan``, with
+the kit's standard cells, and the three fakeram cells as black boxes of
+outline and pin labels (2 of fakeram_256x128, 12 of fakeram_256x64 and 3 of
+fakeram7_256x32), which the integrator replaces with the memories' layouts of
+the same cell names. The top cell draws on M1 to M7. ``make gds-check
+CONFIG=ardrossan16`` checks that the one top cell is ``ardrossan``, that its
+327 pin labels match the derivative's LEF abstract, and that the 17 macro
+references lie where its DEF places the instances of section 4.
