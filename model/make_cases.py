@@ -586,6 +586,312 @@ def case_capture():
     return b
 
 
+# ---------------------------------------------------------------- variance case
+#
+# Thresholds in pixel-variance units (V / N^2) of 16x16, 32x32 and 64x64. In
+# a high SB one candidate is best everywhere, and a 32x32 whose 16x16s have
+# sums a, b, b, a measures the sum of their measures plus 4 * (a - b)^2. It
+# lands on its own threshold when a - b = 512 * sqrt(H32 - H16), and a 64x64
+# likewise at 2,048 * sqrt(H64 - H32), so both steps are squares.
+VARIANCE_LOW = (16, 64, 144)
+VARIANCE_HIGH = (3200, 3300, 3325)
+
+# Residual mixes as (pixels a lane in each 16x16, low, high). Every lane
+# carries more positive than non-positive differences with bit 6 of the
+# magnitude clear, and in the high mix more negative than positive ones with
+# it set, so bit 6 stuck at either value in any lane's SUM row raises the sum
+# of every square. A raised sum lowers V where the sum is positive and raises
+# it where the sum is below minus half the error, so squares above a
+# threshold get positive sums and squares below it sums of -128 times the
+# lane excess or less. Either side then crosses.
+LOW_MIXES = {2: ((9, 1, 12), (7, -12, 0)),
+             4: ((9, 1, 24), (7, -24, 0)),
+             8: ((9, 1, 36), (7, -36, 0))}
+HIGH_MIX = ((6, 1, 64), (4, -63, 0), (2, 65, 110), (4, -110, -64))
+
+# Candidates of the low SBs: 8x8 favourites in a checkerboard, one best per
+# 16x16 position in its 32x32, one per 32x32, one for the 64x64
+LOW_EIGHT = (0, 2)
+LOW_SIXTEEN = (1, 3, 4, 5)
+LOW_THIRTY_TWO = (6, 7, 8, 9)
+LOW_SIXTY_FOUR = 10
+
+
+def square_sse(pixels, threshold, total, above):
+    """Nearest SSE with V = pixels * SSE - total^2 strictly above or below pixels^2 * threshold."""
+    bound = pixels * pixels * threshold + total * total
+    sse = bound // pixels + 1 if above else (bound - 1) // pixels
+    if (sse - total) % 2:
+        sse += 1 if above else -1
+    return sse
+
+
+def split_targets(total, sse, parts):
+    """Equal shares of a sum and a sum of squares, each share of matching parity."""
+    base = total // parts
+    totals = [base + (1 if i < total - base * parts else 0) for i in range(parts)]
+    sses = [sse // parts for _ in range(parts)]
+    sses = [s + (s - t) % 2 for s, t in zip(sses, totals)]
+    step = 0
+    while sum(sses) != sse:
+        sses[step % parts] += 2 if sum(sses) < sse else -2
+        step += 1
+    return list(zip(totals, sses))
+
+
+def lane_mix(mix, rng):
+    """Value range of every pixel of a 16x16 (four 8x8 blocks of 64), each lane holding the whole mix."""
+    ranges = [[None] * 64 for _ in range(4)]
+    for lane in range(16):
+        members = [(block, 8 * y + (lane & 7)) for block in range(4) for y in range(lane >> 3, 8, 2)]
+        shares = [(low, high) for count, low, high in mix for _ in range(count)]
+        rng.shuffle(shares)
+        for (block, index), share in zip(members, shares):
+            ranges[block][index] = share
+    return ranges
+
+
+def tune_residual(ranges, total, sse, rng):
+    """Residuals inside their ranges with exactly the given sum and sum of squares."""
+    low = [r[0] for r in ranges]
+    high = [r[1] for r in ranges]
+    values = [rng.randint(a, b) for a, b in ranges]
+    count = len(values)
+
+    # sum first, moving outwards or inwards as the squares need
+    for _ in range(100000):
+        difference = total - sum(values)
+        if difference == 0:
+            break
+        step = 1 if difference > 0 else -1
+        movable = [i for i in range(count) if low[i] <= values[i] + step <= high[i]]
+        if not movable:
+            raise ValueError("residual sum %d out of reach" % total)
+        outwards = sum(v * v for v in values) < sse
+        movable.sort(key=lambda i: values[i] * step, reverse=outwards)
+        for i in movable[:abs(difference)]:
+            values[i] += step
+
+    # then the squares, one value up and one down so that the sum stays:
+    # the pair (u + 1, d - 1) adds 2 * (u - d) + 2
+    for _ in range(100000):
+        gap = sse - sum(v * v for v in values)
+        if gap == 0:
+            return values
+        if gap % 2:
+            raise ValueError("sum %d and sum of squares %d differ in parity" % (total, sse))
+        want = gap // 2 - 1
+        allowed = (0, want) if gap > 0 else (want, -2)
+
+        # far from the target, many pairs at once from the two ends
+        order = sorted(range(count), key=lambda i: values[i])
+        ups = [i for i in order if values[i] < high[i]]
+        downs = [i for i in order if values[i] > low[i]]
+        if gap > 0:
+            ups.reverse()
+        else:
+            downs.reverse()
+        moved = 0
+        used = set()
+        for up, down in zip(ups, downs):
+            change = 2 * (values[up] - values[down]) + 2
+            if up in used or down in used or up == down or not allowed[0] <= (change - 2) // 2 <= allowed[1] \
+                    or abs(moved + change) > abs(gap):
+                break
+            moved += change
+            used.update((up, down))
+            values[up] += 1
+            values[down] -= 1
+        if moved:
+            continue
+
+        # near it, the one pair that closes the gap, or the nearest step
+        up_values = {}
+        down_values = {}
+        for i in range(count):
+            if values[i] < high[i]:
+                up_values.setdefault(values[i], []).append(i)
+            if values[i] > low[i]:
+                down_values.setdefault(values[i], []).append(i)
+        pairs = [(u, u - want) for u in up_values if u - want in down_values]
+        if not pairs:
+            deltas = sorted({u - d for u in up_values for d in down_values if allowed[0] <= u - d <= allowed[1]},
+                            key=lambda delta: abs(delta - want))
+            pairs = [(u, u - deltas[0]) for u in up_values if u - deltas[0] in down_values] if deltas else []
+        moves = [(i, j) for u, d in pairs for i in up_values[u] for j in down_values[d] if i != j]
+        if not moves:
+            raise ValueError("residual squares stuck %d from the target" % gap)
+        up, down = moves[rng.randrange(len(moves))]
+        values[up] += 1
+        values[down] -= 1
+    raise ValueError("residual squares did not converge")
+
+
+def fill_square(residuals, candidate, y8, x8, span, mix, total, sse, rng):
+    """One candidate's residuals over a square, with the given sum and SSE shared by its 16x16s."""
+    corners = [(y, x) for y in range(y8, y8 + span, 2) for x in range(x8, x8 + span, 2)]
+    for (y, x), (part_total, part_sse) in zip(corners, split_targets(total, sse, len(corners))):
+        ranges = lane_mix(mix, rng)
+        blocks = [m.BLOCK_INDEX[(y + dy, x + dx)] for dy in (0, 1) for dx in (0, 1)]
+        flat = [r for block_ranges in ranges for r in block_ranges]
+        values = tune_residual(flat, part_total, part_sse, rng)
+        for n, k in enumerate(blocks):
+            residuals[candidate][k] = values[64 * n:64 * (n + 1)]
+
+
+def predictions(residuals, current_range, bad_range, rng):
+    """Current block and the twelve predictions, any residual left open drawn as a poor match."""
+    current = [[rng.randint(*current_range) for _ in range(64)] for _ in range(64)]
+    blocks = [current]
+    for candidate in range(m.CANDIDATES):
+        prediction = []
+        for k in range(64):
+            residual = residuals[candidate][k]
+            if residual is None:
+                residual = [rng.choice((-1, 1)) * rng.randint(*bad_range) for _ in range(64)]
+            prediction.append([p - d for p, d in zip(current[k], residual)])
+        blocks.append(prediction)
+    return blocks
+
+
+def low_variance_blocks(root_above, rng):
+    """SB whose squares split by cost, each best nearly flat, tested against the low thresholds.
+
+    The 32x32 sides run below, above, above, below in Z order, and the 16x16
+    sides of the two 32x32s above alternate. Squares under a forbidden
+    32x32 are not seen and sit well above their threshold.
+    """
+    low16, low32, low64 = VARIANCE_LOW
+    residuals = [[None] * 64 for _ in range(m.CANDIDATES)]
+
+    for k, (y8, x8) in enumerate(m.ZORDER):
+        residuals[LOW_EIGHT[(y8 + x8) % 2]][k] = [rng.randint(-1, 1) for _ in range(64)]
+
+    quadrant_sides = (False, True, True, False)
+    sixteen_sides = {1: (True, False, False, True), 2: (False, True, True, False)}
+    for q in range(4):
+        qy, qx = 4 * (q >> 1), 4 * (q & 1)
+        for j in range(4):
+            y8, x8 = qy + 2 * (j >> 1), qx + 2 * (j & 1)
+            side = sixteen_sides[q][j] if q in sixteen_sides else None
+            if side is None:
+                total, sse = 0, square_sse(256, 2 * low16, 0, True)
+            else:
+                total = 256 if side else -256
+                sse = square_sse(256, low16, total, side)
+            fill_square(residuals, LOW_SIXTEEN[j], y8, x8, 2, LOW_MIXES[2], total, sse, rng)
+        total = 1024 if quadrant_sides[q] else -1024
+        fill_square(residuals, LOW_THIRTY_TWO[q], qy, qx, 4, LOW_MIXES[4], total,
+                    square_sse(1024, low32, total, quadrant_sides[q]), rng)
+
+    total = 4096 if root_above else -4096
+    fill_square(residuals, LOW_SIXTY_FOUR, 0, 0, 8, LOW_MIXES[8], total,
+                square_sse(4096, low64, total, root_above), rng)
+    return predictions(residuals, (64, 191), (10, 50), rng)
+
+
+def exact_root(value):
+    root = int(round(value ** 0.5))
+    if root * root != value:
+        raise ValueError("%d is not a square" % value)
+    return root
+
+
+def high_variance_blocks(candidate, root_above, rng):
+    """SB whose one candidate wins every part, so that only force split can split it.
+
+    With the root above, the 32x32 sides run above, below, above, below in Z
+    order, and the 16x16 sides of each 32x32 above run above, below, below,
+    above. With the root below, nothing under it is seen.
+    """
+    high16, high32, high64 = VARIANCE_HIGH
+    quadrants = [[(4 * (q >> 1) + 2 * (j >> 1), 4 * (q & 1) + 2 * (j & 1)) for j in range(4)] for q in range(4)]
+    targets = {}
+
+    if root_above:
+        spread64 = 2048 * exact_root(high64 - high32)
+        spread32 = 512 * exact_root(high32 - high16)
+        above_total = (1024 + spread64) // 2
+        below_total = above_total - spread64
+        child_high = (above_total // 2 + spread32) // 2
+        child_low = above_total // 2 - child_high
+        for q, corners in enumerate(quadrants):
+            if q % 2 == 0:
+                for j, corner in enumerate(corners):
+                    side = j in (0, 3)
+                    total = child_high if side else child_low
+                    targets[corner] = [total, square_sse(256, high16, total, side), side]
+            else:
+                sse = square_sse(1024, high32, below_total, False)
+                for corner, (total, part_sse) in zip(corners, split_targets(below_total, sse, 4)):
+                    targets[corner] = [total, part_sse, None]
+
+        # Raise the SSE of the above 16x16s of the 32x32s above in steps of 2
+        # until those 32x32s and the 64x64 also lie above their thresholds.
+        def measure(corners, pixels):
+            total = sum(targets[c][0] for c in corners)
+            return pixels * sum(targets[c][1] for c in corners) - total * total
+
+        steps = 0
+        while True:
+            raise_at = [q for q in (0, 2) if measure(quadrants[q], 1024) <= 1024 * 1024 * high32]
+            if not raise_at and measure(list(targets), 4096) <= 4096 * 4096 * high64:
+                raise_at = [0]
+            if not raise_at:
+                break
+            for q in raise_at:
+                lifted = [c for c in quadrants[q] if targets[c][2]]
+                targets[lifted[steps % 2]][1] += 2
+            steps += 1
+    else:
+        sse = square_sse(4096, high64, -4096, False)
+        corners = [c for q in quadrants for c in q]
+        for corner, (total, part_sse) in zip(corners, split_targets(-4096, sse, 16)):
+            targets[corner] = [total, part_sse, None]
+
+    residuals = [[None] * 64 for _ in range(m.CANDIDATES)]
+    for (y8, x8), (total, sse, _) in sorted(targets.items()):
+        fill_square(residuals, candidate, y8, x8, 2, HIGH_MIX, total, sse, rng)
+    return predictions(residuals, (112, 143), (70, 110), rng)
+
+
+def case_variance():
+    b = CaseBuilder("variance")
+    rng = random.Random(8808)
+
+    # Rates and partition costs are small and equal in every context, so the
+    # costs split a square when its children favour other candidates and keep
+    # it whole when one candidate wins everywhere; the variance flags then
+    # decide every square near a threshold.
+    var = [(low, high) for low, high in zip(VARIANCE_LOW, VARIANCE_HIGH)]
+    regs = random_config(rng, 1920, 1080, 16, var)
+    for size_index in range(3):
+        for ctx in range(4):
+            regs[m.part_cost_address(size_index, ctx)] = pack_bytes([8, 16, 16, 20])
+    for ctx in range(7):
+        regs[m.ADDR_MODE_COST + ctx] = pack_bytes([6, 14, 9, 11])
+    for ctx in range(3):
+        regs[m.ADDR_REF_COST + ctx] = pack_bytes([2, 5, 7])
+    mv_costs = {(c, n): 4 + n + c for c in range(2) for n in range(USED_MV_BINS)}
+    b.configure(0, regs, mv_costs)
+    for address in m.ADDR_VAR:
+        b.read(0, address, 0x70 + address)
+
+    # low root above, high root above, low root below, high root below
+    scenes = [
+        (low_variance_blocks, (True,)),
+        (high_variance_blocks, (3, True)),
+        (low_variance_blocks, (False,)),
+        (high_variance_blocks, (8, False)),
+    ]
+    for column, (make, arguments) in enumerate(scenes):
+        newmv = [(8 + 4 * column, -16), (-24, 12 - 8 * column), (40, 4 * column)]
+        blocks = make(*arguments, rng)
+        b.superblock(0, 0, column, newmv, None, frame_start=int(column == 0), row_start=int(column == 0),
+                     tile_start=int(column == 0), blocks=blocks)
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -594,6 +900,7 @@ CASES = {
     "stalls": case_stalls,
     "neighbours": case_neighbours,
     "capture": case_capture,
+    "variance": case_variance,
 }
 
 

@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
 import ardrossan_model as m  # noqa: E402
 
-CASE_NAMES = ("workload", "config", "edges", "reset", "stalls", "neighbours", "capture")
+CASE_NAMES = ("workload", "config", "edges", "reset", "stalls", "neighbours", "capture", "variance")
 CAPTURE_CASES = ("capture",)
 
 
@@ -239,6 +239,107 @@ class ScanPositions(unittest.TestCase):
         for child in quadrants.children:
             self.assertEqual((child.partition, child.trace["force_split"], child.trace["forbid_split"]),
                              (m.NONE, 0, 0))
+
+
+# ---------------------------------------------------------------- variance thresholds
+
+def stuck_sum_bit(lanes, lane, stuck):
+    """8x8 statistics with bit 6 of one lane's magnitude stuck where it forms the SUM row.
+
+    A lane takes s = cur + ~pred, magnitude a = s[7:0] ^ {8{~s[8]}} and carry
+    c = s[8], so a is d - 1 for d > 0 and -d otherwise, and its SUM row gives
+    a + 1 or -a back. At 16 lanes lane 8r + p takes pixel p of the beat's row
+    r, and at 8 lanes lane p takes pixel p of either row.
+    """
+    def stats(current, prediction):
+        sad = total = sse = 0
+        for index, (a, b) in enumerate(zip(current, prediction)):
+            d = a - b
+            row, column = divmod(index, 8)
+            position = 8 * (row & 1) + column if lanes == 16 else column
+            summed = d
+            if position == lane:
+                magnitude = d - 1 if d > 0 else -d
+                magnitude = magnitude | 64 if stuck else magnitude & ~64
+                summed = magnitude + 1 if d > 0 else -magnitude
+            sad += abs(d)
+            total += summed
+            sse += d * d
+        return sad, total, sse
+    return stats
+
+
+class VarianceThresholds(unittest.TestCase):
+    """Squares of the variance case one parity step from a threshold, and stuck SUM bits."""
+
+    def decided_squares(self):
+        engine = m.Engine()
+        engine.run(read_ingress("variance"))
+        squares = []
+        for sb in engine.superblocks:
+            for node in m.walk_squares(sb.tree):
+                if node.trace is None:
+                    continue
+                part = (node.y8, node.x8, node.span, node.span)
+                best = sb.best[part]
+                _, total, sse = sb.part_table[(best.candidate, part)]
+                pixels = 64 * node.span * node.span
+                size = m.SIZE_INDEX[node.span]
+                squares.append((sb.index, node, pixels, total, sse,
+                                sb.cfg.var_low[size], sb.cfg.var_high[size]))
+        return squares
+
+    def near_threshold(self, pixels, total, sse, low, high):
+        measure = pixels * sse - total * total
+        kind, threshold = min((("low", low), ("high", high)),
+                              key=lambda item: abs(measure - pixels * pixels * item[1]))
+        return kind, threshold, measure - pixels * pixels * threshold
+
+    def test_every_decided_square_sits_at_a_threshold(self):
+        seen = set()
+        for sb, node, pixels, total, sse, low, high in self.decided_squares():
+            with self.subTest(sb=sb, y8=node.y8, x8=node.x8, span=node.span):
+                # within four SSE steps, and never on the threshold itself
+                kind, threshold, margin = self.near_threshold(pixels, total, sse, low, high)
+                self.assertLessEqual(abs(margin), 4 * pixels)
+                self.assertNotEqual(margin, 0)
+                trace = node.trace
+                costs_split = min(trace["edges"], key=lambda t: (trace["costs"][t], t)) == m.SPLIT
+                if kind == "low":
+                    self.assertTrue(costs_split)
+                    self.assertEqual(trace["forbid_split"], int(margin < 0))
+                    self.assertEqual(node.partition == m.SPLIT, margin > 0)
+                else:
+                    self.assertFalse(costs_split)
+                    self.assertEqual(trace["force_split"], int(margin > 0))
+                    self.assertEqual(node.partition == m.SPLIT, margin > 0)
+                self.assertEqual(trace["variance_changed"], (kind == "low") != (margin > 0))
+                seen.add((node.span, kind, margin > 0))
+        self.assertEqual(seen, {(span, kind, above) for span in (2, 4, 8)
+                                for kind in ("low", "high") for above in (False, True)})
+
+    def test_one_pixel_sum_error_of_64_crosses_every_threshold(self):
+        # every fault of the case moves a SUM upwards, so +64 is the step
+        for sb, node, pixels, total, sse, low, high in self.decided_squares():
+            with self.subTest(sb=sb, y8=node.y8, x8=node.x8, span=node.span):
+                kind, threshold, margin = self.near_threshold(pixels, total, sse, low, high)
+                moved = pixels * sse - (total + 64) ** 2 - pixels * pixels * threshold
+                self.assertNotEqual(margin > 0, moved > 0)
+
+    def test_stuck_sum_bit_in_any_lane_changes_the_records(self):
+        beats = read_ingress("variance")
+        expected = read_hex(os.path.join(CASES, "variance", "dec.hex"))
+        original = m.block_stats
+        for lanes in (16, 8):
+            for lane in range(lanes):
+                for stuck in (0, 1):
+                    with self.subTest(lanes=lanes, lane=lane, stuck=stuck):
+                        m.block_stats = stuck_sum_bit(lanes, lane, stuck)
+                        try:
+                            records, _ = m.run(beats)
+                        finally:
+                            m.block_stats = original
+                        self.assertNotEqual(records, expected)
 
 
 # ---------------------------------------------------------------- committed files
