@@ -100,9 +100,9 @@ MBIST_THREADS  ?= 2
 MBIST_TIMEOUT  ?= 300
 
 OWN_CHECKS     = macro-slack slvt utilization clock mbist-netlist scan-shift-final scan-capture xcheck-rtl xcheck-final \
-                 list-loop unit-front
+                 list-loop unit-front case-bench
 OWN_CHECKS_BAD = macro-slack-bad slvt-bad utilization-bad clock-bad mbist-netlist-bad scan-capture-bad \
-                 list-loop-bad unit-front-mutant
+                 list-loop-bad unit-front-mutant case-bench-bad case-bench-mutant
 TIMING_TABLES  = $(CORNERS:%=$(TIMING_DIR)/%.tsv)
 MBIST_NETLIST  = $(PYTHON) scripts/mbist_netlist.py --sim "$(SIM_GATE_CMD)" --cell-models $(CELL_MODELS) \
                    --models $(SIM_MODELS) --fault $(MBIST_FAULT) --jobs $(MBIST_JOBS) --timeout $(MBIST_TIMEOUT)

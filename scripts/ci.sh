@@ -54,6 +54,9 @@ run_signoff() {
 # ---------------------------------------------------------------- model
 
 step model python3 -m unittest discover tests/model
+step case-bench make case-bench
+step case-bench16 make CONFIG=ardrossan16 case-bench
+step case-bench-bad make CONFIG=ardrossan16 case-bench-bad case-bench-mutant
 
 # ---------------------------------------------------------------- 16-lane derivative
 

@@ -1,13 +1,13 @@
 # ============================================================================
 # unit.mk
-# Front unit bench at the configuration's lane count
+# Unit and case benches at the configuration's lane count
 # ============================================================================
 
 UNIT_LANES      = $(if $(findstring ARDROSSAN_LANES=16,$(RTL_DEFINES)),16,8)
 UNIT_MUTANT     ?= tests/cases/mutants/lane_sum_bit6.patch
 UNIT_MUTANT_DIR  = $(CHECK_DIR)/unit_mutant
 
-.PHONY: unit-front unit-front-mutant
+.PHONY: unit-front unit-front-mutant case-bench case-bench-bad case-bench-mutant
 
 unit-front:
 	sh tests/unit/front/run.sh $(UNIT_LANES)
@@ -20,3 +20,28 @@ unit-front-mutant:
 	@cd $(UNIT_MUTANT_DIR) && patch -s -p0 < $(CURDIR)/$(UNIT_MUTANT)
 	@$(call bad_case,unit-front-mutant,sh -c 'cd $(UNIT_MUTANT_DIR) && sh tests/unit/front/run.sh $(UNIT_LANES)',\
 	    FAIL front unit bench: .* bad statistics)
+
+# The variance case through the case testbench. The bad case changes the
+# lowest bit of one expected record in a copy of the case, and the mutant
+# case runs the bench on a patched copy of the RTL.
+CASE_BENCH_BAD_DIR    = $(CHECK_DIR)/case_bench_bad
+CASE_BENCH_MUTANT_DIR = $(CHECK_DIR)/case_bench_mutant
+
+case-bench:
+	sh tests/bench/run.sh $(UNIT_LANES) variance
+
+case-bench-bad:
+	@rm -rf $(CASE_BENCH_BAD_DIR) && mkdir -p $(CASE_BENCH_BAD_DIR)/tests/cases
+	@cp -r tests/cases/variance $(CASE_BENCH_BAD_DIR)/tests/cases/variance
+	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); \
+	    lines[22] = "%016x" % (int(lines[22], 16) ^ 1); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
+	    tests/cases/variance/dec.hex $(CASE_BENCH_BAD_DIR)/tests/cases/variance/dec.hex
+	@! cmp -s tests/cases/variance/dec.hex $(CASE_BENCH_BAD_DIR)/tests/cases/variance/dec.hex
+	@$(call bad_case,case-bench-bad,sh tests/bench/run.sh $(UNIT_LANES) variance $(CASE_BENCH_BAD_DIR),BENCH FAIL case variance: decision record 22 )
+
+case-bench-mutant:
+	@rm -rf $(CASE_BENCH_MUTANT_DIR) && mkdir -p $(CASE_BENCH_MUTANT_DIR)/tests/cases $(CASE_BENCH_MUTANT_DIR)/tb
+	@cp -r rtl design.json $(CASE_BENCH_MUTANT_DIR)/ && cp -r tb/models $(CASE_BENCH_MUTANT_DIR)/tb/models
+	@cp -r tests/bench $(CASE_BENCH_MUTANT_DIR)/tests/bench && cp -r tests/cases/variance $(CASE_BENCH_MUTANT_DIR)/tests/cases/
+	@cd $(CASE_BENCH_MUTANT_DIR) && patch -s -p0 < $(CURDIR)/$(UNIT_MUTANT)
+	@$(call bad_case,case-bench-mutant,sh -c 'cd $(CASE_BENCH_MUTANT_DIR) && sh tests/bench/run.sh $(UNIT_LANES) variance',BENCH FAIL case variance)
