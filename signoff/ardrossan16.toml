@@ -55,6 +55,16 @@ model = ["tb/models/fakeram_256x64.v"]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# ---------------------------------------------------------------- case bench
+
+# The variance case puts the best candidate's variance just either side of
+# every threshold, so that a wrong SUM changes a decision. The top-level
+# testbench runs a fixed list of cases, so a second bench replays it.
+[[extra_bench]]
+top      = "ardrossan_case_tb"
+files    = ["tests/bench/ardrossan_case_tb.sv"]
+plusargs = ["+case=variance +seed=1", "+case=variance +seed=2"]
+
 # ---------------------------------------------------------------- scan
 
 [[inserted]]
