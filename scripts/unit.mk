@@ -27,8 +27,10 @@ unit-front-mutant:
 CASE_BENCH_BAD_DIR    = $(CHECK_DIR)/case_bench_bad
 CASE_BENCH_MUTANT_DIR = $(CHECK_DIR)/case_bench_mutant
 
+case-bench case-bench-bad case-bench-mutant: SIM_THREADS = 2
+
 case-bench:
-	sh tests/bench/run.sh $(UNIT_LANES) variance
+	sh tests/bench/run.sh $(UNIT_LANES) variance "$(SIM_RTL_CMD)"
 
 case-bench-bad:
 	@rm -rf $(CASE_BENCH_BAD_DIR) && mkdir -p $(CASE_BENCH_BAD_DIR)/tests/cases
@@ -37,11 +39,11 @@ case-bench-bad:
 	    lines[22] = "%016x" % (int(lines[22], 16) ^ 1); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
 	    tests/cases/variance/dec.hex $(CASE_BENCH_BAD_DIR)/tests/cases/variance/dec.hex
 	@! cmp -s tests/cases/variance/dec.hex $(CASE_BENCH_BAD_DIR)/tests/cases/variance/dec.hex
-	@$(call bad_case,case-bench-bad,sh tests/bench/run.sh $(UNIT_LANES) variance $(CASE_BENCH_BAD_DIR),BENCH FAIL case variance: decision record 22 )
+	@$(call bad_case,case-bench-bad,sh tests/bench/run.sh $(UNIT_LANES) variance "$(SIM_RTL_CMD)" $(CASE_BENCH_BAD_DIR),BENCH FAIL case variance: decision record 22 )
 
 case-bench-mutant:
 	@rm -rf $(CASE_BENCH_MUTANT_DIR) && mkdir -p $(CASE_BENCH_MUTANT_DIR)/tests/cases $(CASE_BENCH_MUTANT_DIR)/tb
 	@cp -r rtl design.json $(CASE_BENCH_MUTANT_DIR)/ && cp -r tb/models $(CASE_BENCH_MUTANT_DIR)/tb/models
 	@cp -r tests/bench $(CASE_BENCH_MUTANT_DIR)/tests/bench && cp -r tests/cases/variance $(CASE_BENCH_MUTANT_DIR)/tests/cases/
 	@cd $(CASE_BENCH_MUTANT_DIR) && patch -s -p0 < $(CURDIR)/$(UNIT_MUTANT)
-	@$(call bad_case,case-bench-mutant,sh -c 'cd $(CASE_BENCH_MUTANT_DIR) && sh tests/bench/run.sh $(UNIT_LANES) variance',BENCH FAIL case variance)
+	@$(call bad_case,case-bench-mutant,sh -c 'cd $(CASE_BENCH_MUTANT_DIR) && sh tests/bench/run.sh $(UNIT_LANES) variance "$(SIM_RTL_CMD)"',BENCH FAIL case variance)
