@@ -12,10 +12,11 @@ Ardrossan-MD design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was shown with a failing case, fixed in the
-plan, and is covered by the test or run named. The status column gives the
+plan (rows D6 and D7 in the sign-off configuration and the tests), and is
+covered by the test or run named. The status column gives the
 last result of that test or run, with the commit that gave it. Rows D1 to D5
 come from the same review of the 16-lane derivative (specification, section
-10).
+10), and rows D6 and D7 from its closure.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,39 @@ come from the same review of the 16-lane derivative (specification, section
        steady streaming spends (specification, sections 10.2 and 10.6).
      - Specification, section 10.6, and the workload run at 16 lanes.
      - passed: 3,330 cycles (sign-off bench at 16 lanes, 951ad62)
+   * - D6
+     - The 8-lane sign-off configuration kept the size check's default ratio
+       of 1.5, so a netlist of up to 150,000 cells would pass it, against
+       the specification's limit of 100,000. Row D1 holds for both lane
+       counts.
+     - minor
+     - The 8-lane sign-off configuration sets the ratio to 1.0, as the
+       derivative's does. The released netlist does not change.
+     - Sign-off size check at 8 lanes in the whole run of ``make signoff``.
+     - passed: 62,222 cells counted, at most 100,000 (62,362 synthesized,
+       buffers and ties included), whole sign-off run of ``make signoff``
+       at eab8513 (run signoff16_release, section 4)
+   * - D7
+     - At 16 lanes the sign-off mutation draw left a stuck bit in the last
+       lane's SUM row (survivor 17) that no run showed, because the engine
+       cases reach an 8x8 SUM only through the variance flags and their
+       thresholds lie far from every variance.
+     - minor
+     - The variance case sets frame thresholds and pixel content so that the
+       best candidate's variance of each decided 16x16, 32x32 and 64x64
+       lies just above or just below its low or high threshold, and each
+       flag decides its square. Every lane carries differences of both signs
+       with bit 6 of the magnitude set and clear, so a stuck SUM row bit in
+       any lane moves a variance across its threshold. A case testbench
+       replays it, since the released testbench runs a fixed list of cases.
+     - Case testbench with the variance case at both lane counts, two seeds
+       each, as an extra bench of both sign-off configurations and among the
+       own checks, with the SUM row mutant and a changed record as its bad
+       cases.
+     - passed: the case passes at both lane counts and catches mutant 17
+       with its first seed, 28 of 30 at 16 lanes (eab8513). The release
+       count takes the design's own testbench alone and keeps it as a
+       survivor, 27 of 30 (run signoff16_release)
 
 2 Later cases
 =============

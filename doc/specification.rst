@@ -754,4 +754,5 @@ RTL of release 1.0 with ``LANES`` set by the define. The first full pass asked
 for no RTL change. The outline that the frozen RTL gives is the die of
 278.10 x 139.05 um (38,669.8 um2) with a core of 273.78 x 136.89 um, and it is
 the goal that joins the derivative's limits (run record *RTL freeze of the
-16-lane derivative*).
+16-lane derivative*). Release 1.1 is the layout of commit eab8513 with this
+RTL (*Ardrossan-MD release notes*, section 5).
