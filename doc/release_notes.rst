@@ -132,8 +132,9 @@ final DEF equal release 1.0's byte for byte. The changes are as follows.
 * Tests: the variance case and a case testbench to replay it, run by both
   sign-off configurations as an extra bench in coverage and mutants, and
   among the own checks (design review, row D7). The list-loop check with
-  register writes between superblocks, the front unit bench, and ``make
-  worst-paths``, which lists the ten worst paths of every mode.
+  register writes between superblocks, the front unit bench and ``make
+  worst-paths``, which lists the ten worst paths of every mode, are new as
+  well.
 * ``make signoff`` builds and signs off both lane counts and compares the
   8-lane netlist and DEF with release 1.0's hashes.
 * Documents: specification section 10, *Ardrossan-MD integration notes at
