@@ -5,13 +5,10 @@ each 64x64 superblock it measures twelve candidate predictions on every 8x8
 block, picks the partition tree and the best candidate of every prediction
 block, and sends decision records east. It builds the reference MV list of the
 next superblock and sends it west. The block is one flat level in ASAP7 at
-1.0 GHz, with 17 SRAM macros, memory self-test and full scan. Release 1.0
-([doc/release_notes.rst](doc/release_notes.rst)) has 8 pixel lanes and carries
-one 4K60 stream. The 16-lane derivative `ardrossan16`, the same RTL with
-`LANES` = 16, carries one 8K30 or two 4K60 streams. Its RTL is frozen, and
-the recorded `make signoff` of both lane counts from a clean checkout ended
-SIGNOFF PASS for each. The derivative's release 1.1 follows once its outline
-has joined its limits.
+1.0 GHz, with 17 SRAM macros, memory self-test and full scan. Release 1.0 has
+8 pixel lanes and carries one 4K60 stream. Release 1.1 adds the derivative
+`ardrossan16`, the same RTL with `LANES` = 16 in its own outline, which
+carries one 8K30 or two 4K60 streams ([doc/release_notes.rst](doc/release_notes.rst)).
 
 ![Routed layout, 8 lanes](doc/layout.png)
 
@@ -19,23 +16,20 @@ The routed derivative is pictured in [doc/layout16.png](doc/layout16.png).
 
 ## Targets and results
 
-The table compares the specification's targets with two runs. The 8-lane
-column is release run `signoff_release` (record
+The table compares the specification's targets with the two releases. The
+8-lane column is release run `signoff_release` (record
 [runs/signoff_release.rst](runs/signoff_release.rst)), on the layout of commit
-41c0d71, which ended **SIGNOFF PASS** with the release bars. The RTL of both
-lane counts is unchanged since 19bc597 but for the define of commit 951ad62,
-and the 8-lane netlist and final DEF built from the current commits equal
-release 1.0's byte for byte (run `release_unchanged`). The 16-lane column is
-the derivative's first whole sign-off run `signoff16_first` (record
-[runs/signoff16_first.rst](runs/signoff16_first.rst)), on the layout of commit
-951ad62. Every judged check of that run passed, and it ended SIGNOFF FAIL only
-because `runs/signoff.csv` held no row for the derivative yet. The recorded
-`make signoff` of both lane counts in a fresh clone, run `signoff_both`
-([runs/signoff_both.rst](runs/signoff_both.rst), commits 78841a6 and
-8398a6c), rebuilt both layouts byte for byte, gave the same figures and ended
-**SIGNOFF PASS** for each.
+41c0d71, which ended **SIGNOFF PASS** with the release bars. The 16-lane
+column is release run `signoff16_release` (record
+[runs/signoff16_release.rst](runs/signoff16_release.rst)), on the layout of
+commit eab8513, which ended **SIGNOFF PASS** with the release bars and the
+outline goal. `make signoff` in a fresh clone of eab8513 rebuilt both lane
+counts from the RTL and ended **SIGNOFF PASS** for each, with every own check
+passing, and the 8-lane netlist and final DEF equal to release 1.0's byte for
+byte; so the 8-lane block is unchanged and was also signed off again under
+the configuration of eab8513.
 
-| Target | Limit | 8 lanes (release 1.0) | 16 lanes (derivative) | Status |
+| Target | Limit | 8 lanes (release 1.0) | 16 lanes (release 1.1) | Status |
 |---|---|---|---|---|
 | Setup at SS, every mode | 0 ps, 30 ps uncertainty, 5% OCV | +64.0 ps | +54.2 ps | met |
 | Hold at FF, every mode | 0 ps, 8 ps uncertainty | +11.4 ps | +12.1 ps | met |
@@ -48,19 +42,18 @@ because `runs/signoff.csv` held no row for the derivative yet. The recorded
 | Cells | limit 100,000 | 62,362 synthesized, 76,205 routed | 63,615 synthesized, 78,302 routed | met |
 | SLVT share | 28% | 0% | 0% | met |
 | Utilization after macros and halos | 54% at placement | 54.47% placed, 59.93% routed | 54.24% placed, 59.87% routed | met |
-| Outline | twice as wide as high | 276.48 x 138.24 um (38,220.6 um2, at most 38,221) | 278.10 x 139.05 um (38,669.8 um2, frozen) | met |
+| Outline | twice as wide as high, area goal | 276.48 x 138.24 um (38,220.6 um2, at most 38,221) | 278.10 x 139.05 um (38,669.8 um2, at most 38,670) | met |
 | Scan | 12 chains within 5% | 1,562 or 1,563 flops | 1,558 or 1,559 flops | met |
-| Static IR drop, memories at full access | 2% per rail | 1.58% (11.1 mV) | 1.54% (10.7 mV), estimate 1.63% | met |
+| Static IR drop, memories at full access | 2% per rail | 1.58% (11.1 mV) | 1.54% (10.7 mV) | met |
 | Routing | M1 to M7, no violation | 0 | 0 | met |
 | DRC, LVS | no class beyond a stock block's | pass | pass | met |
 | Coverage | 90% lines and branches | 99.6% / 99.4% | 99.9% / 99.7% | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 27 of 30, 18 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 27 of 30, 18 of 20 at the release; 28 of 30 with the variance case | met |
 | Power at the workload | none | 110.2 mW | 112.1 mW | reported |
 
 Macro paths rest on the fakeram's typical-only view with a 10% derate, so
-they are estimates. The first synthesis at 16 lanes is recorded in run
-`synth16` ([runs/synth16.rst](runs/synth16.rst)), the derivative's outline in
-[runs/rtl_freeze16.rst](runs/rtl_freeze16.rst).
+they are estimates. The size check holds both lane counts to the ceiling of
+100,000 cells (62,222 and 63,452 counted, buffers and ties aside).
 
 ## Status
 
@@ -70,29 +63,34 @@ synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO
 stage, GDS, the project's own checks and the hand-off views with their
 checks.
 
-Closed for the derivative: configuration and build beside the 8-lane block,
-trial netlist, the twelve testbench runs, coverage and mutants at 16 lanes,
-drop estimate before routing, floorplan from its own cell area, layout
-through GDS, the first whole sign-off run and the recorded one (SIGNOFF
-PASS), its hand-off views with their checks, its own checks with their bad
-cases, the list-loop check with register writes between superblocks, the RTL
-freeze with its outline, specification section 10 and review rows D1 to D5.
-[signoff/pending](signoff/pending) holds no row.
+Closed at 16 lanes (release 1.1): configuration and build beside the 8-lane
+block, the RTL freeze with its outline, which has joined the derivative's
+locked limits, layout through GDS, the release run and the recorded
+`make signoff` of both lane counts from a clean checkout (SIGNOFF PASS each),
+its own checks with their bad cases, the variance case that catches the
+16-lane draw's SUM row mutant, the ten worst paths of every mode with their
+causes, and its hand-off (views, stand-alone SDCs checked against sign-off's
+slack, pin list, MBIST group map, integration notes with its own figures).
+Review rows D1 to D7 have their results. [signoff/pending](signoff/pending)
+holds no row. The figures in this README come from commit eab8513 (16 lanes)
+and 41c0d71 (8 lanes).
 
 Open or left as it is:
 
-- The derivative's closure and release 1.1: its outline has not yet joined
-  its locked limits. Its hand-off views are built and checked, but its
-  integration notes are those of release 1.0 with a pointer to its figures.
 - Mutants 15 and 19 survive at both lane counts, and control mutants 101 and
   102 too, within the bars. Control mutant 108 survives at 8 lanes, and the
-  sign-off command set it aside by rule at 16. No legal input was found to show 15 or 19, and
-  their equivalence proofs ended without an answer
-  ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)). Survivor 17 of the
-  16-lane draw (a SUM row bit of the last lane) is caught by the front unit
-  bench, which the sign-off count does not include.
+  sign-off command set it aside by rule at 16. No legal input was found to
+  show 15 or 19, and their equivalence proofs ended without an answer
+  ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)). At a release the
+  sign-off command counts the design's own testbench alone, so survivor 17
+  of the 16-lane draw, which the variance case catches, counts there as a
+  survivor (27 of 30).
 - The macros have typical-only timing views and no layout in the kit: their
   paths are estimates, and they are black boxes in the GDS.
+- The worst setup paths at 16 lanes run through the lane reduction (+54.2 ps)
+  and the worst hold paths are an input register and scan links (+12.1 ps).
+  Both are met, and the next steps for margin are written in the release
+  record.
 - The plan's clock trunk was measured and not used ([runs/cts_trunk.rst](runs/cts_trunk.rst)).
 
 ## Use
@@ -124,11 +122,14 @@ lanes, build folder `build`) or `CONFIG=ardrossan16` (16 lanes, build folder
 | `make handoff-sdc-check` | each mode's hand-off SDC against sign-off's slack |
 | `make own-checks` | the project's own checks on the routed block (`own-checks-bad` feeds each a bad input) |
 | `make release-unchanged` | the 8-lane netlist and final DEF against release 1.0's hashes |
+| `make worst-paths` | the ten worst setup paths at SS and hold paths at FF of every mode, from the sign-off's parasitics |
+| `make case-bench` | the variance case through the case testbench (`case-bench-bad`, `case-bench-mutant`: its bad cases) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (undecided, outside CI) |
 
 CI runs these checks on every landing:
 
-- the model tests
+- the model tests, and the case testbench with the variance case at both
+  lane counts with its two bad cases
 - at 8 lanes: the sign-off command's lock, design, bench, coverage and
   mutants, synthesis, the flow through detailed placement with its
   constraint and floorplan checks, equivalence of the stitched netlist, the
@@ -144,8 +145,8 @@ the hand-off run only in `make signoff` and `make handoff`.
 
 - [doc/specification.rst](doc/specification.rst): function, floorplan, clocking and budgets, with the derivative in section 10
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers, reset, self-test and capture mode
-- [doc/integration.rst](doc/integration.rst): notes for the pipe integrator, MBIST group map
+- [doc/integration.rst](doc/integration.rst), [doc/integration16.rst](doc/integration16.rst): notes for the pipe integrator with the MBIST group map, at each lane count
 - [doc/pin_list.rst](doc/pin_list.rst), [doc/pin_list16.rst](doc/pin_list16.rst): every port bit with its pin, budget and role at each lane count (generated)
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 and 1.1
 - [runs/](runs/): the runs table and the record of each run that decided something
