@@ -26,8 +26,8 @@ commit eab8513, which ended **SIGNOFF PASS** with the release bars and the
 outline goal. `make signoff` in a fresh clone of eab8513 rebuilt both lane
 counts from the RTL and ended **SIGNOFF PASS** for each, with every own check
 passing, and the 8-lane netlist and final DEF equal to release 1.0's byte for
-byte; so the 8-lane block is unchanged and was also signed off again under
-the configuration of eab8513.
+byte. The 8-lane block is therefore unchanged, and it was also signed off
+again under the configuration of eab8513.
 
 | Target | Limit | 8 lanes (release 1.0) | 16 lanes (release 1.1) | Status |
 |---|---|---|---|---|
