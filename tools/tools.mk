@@ -104,3 +104,24 @@ equiv-synth: $(SYNTH_NETLIST) $(LIB_SLOW)
 equiv-placed: $(PLACED_NETLIST) $(LIB_SLOW)
 	$(EQ_JOB) --scan --stages $(SYNTH_DIR)/stages $(PLACED_NETLIST) $(EQ_DIR)/placed
 	cd "$$(realpath $(EQ_DIR)/placed)" && $(EQCHECK) --config job.yaml
+
+# ---------------------------------------------------------------- ECO patch
+
+# The logic of a metal ECO is synthesized onto the spare cells' masters
+# alone: every other cell of the RVT libraries is dont-use. The flop maps
+# onto the spare scan flop of the same function.
+ECO_PATCH_RTL     ?= eco/patch_logic.sv
+ECO_PATCH_TOP     ?= eco1_patch
+ECO_PATCH_NETLIST ?= $(BUILD)/eco/patch.v
+ECO_SPARE_MASTERS ?= NAND2x1 NOR2x1 INVx1 AOI22x1 OAI22x1 AO22x1 BUFx2 DFFHQNx1
+ECO_PATCH_LIBS     = $(call sequence_lib,SS) $(filter %_RVT_SS_nldm_211120.lib %_RVT_SS_nldm_220122.lib,$(call logic_libs,SS))
+eco_empty         :=
+eco_space         := $(eco_empty) $(eco_empty)
+
+$(ECO_PATCH_NETLIST): $(ECO_PATCH_RTL) $(ECO_PATCH_LIBS) tools/tools.mk
+	@mkdir -p $(@D)
+	@dont_use=$$(grep -ho '^ *cell *( *"*[A-Za-z0-9_]*' $(ECO_PATCH_LIBS) | sed 's/.*( *"*//' | sort -u \
+	    | grep -vxE '($(subst $(eco_space),|,$(strip $(ECO_SPARE_MASTERS))))_ASAP7_75t_R' | sed 's/^/--dont-use /'); \
+	$(GATESYN) --top $(ECO_PATCH_TOP) $(ECO_PATCH_LIBS:%=--lib %) $$dont_use --same-polarity --period 1000 \
+	    --threads 1 -o $@ $(ECO_PATCH_RTL) > $(@D)/patch_synth.log 2>&1 || { tail -n 20 $(@D)/patch_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/patch_synth.log
