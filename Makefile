@@ -5,9 +5,10 @@
 
 # ---------------------------------------------------------------- configuration
 
-# CONFIG selects the block: ardrossan (8 lanes, release 1.0) or ardrossan16,
+# CONFIG selects the block: ardrossan (8 lanes, release 1.0), ardrossan16,
 # the 16-lane derivative, which builds under build/ardrossan16 with its own
-# define, layout settings and picture.
+# define, layout settings and picture, or ardrossan16eco1, the derivative
+# after metal ECO 1 (eco/).
 CONFIG ?= ardrossan
 
 # Plain assignments, since a parent make of the other lane count exports
@@ -18,14 +19,30 @@ RTL_DEFINES           =
 FLOW_SETTINGS_VARIANT =
 PICTURE               = doc/layout.png
 FROZEN_DIE            = 276.480x138.240
+ECO_BASE              =
 else ifeq ($(CONFIG),ardrossan16)
 BUILD                 = build/ardrossan16
 RTL_DEFINES           = ARDROSSAN_LANES=16
 FLOW_SETTINGS_VARIANT = flow/settings16.tcl
 PICTURE               = doc/layout16.png
 FROZEN_DIE            = 278.100x139.050
+ECO_BASE              =
+else ifeq ($(CONFIG),ardrossan16eco1)
+BUILD                 = build/ardrossan16eco1
+RTL_DEFINES           = ARDROSSAN_LANES=16
+FLOW_SETTINGS_VARIANT = flow/settings16.tcl
+PICTURE               = doc/layout16eco1.png
+FROZEN_DIE            = 278.100x139.050
+ECO_BASE              = build/ardrossan16/flow
 else
-$(error CONFIG is ardrossan or ardrossan16, not $(CONFIG))
+$(error CONFIG is ardrossan, ardrossan16 or ardrossan16eco1, not $(CONFIG))
+endif
+
+# Metal ECO 1 synthesizes the patched copy of the RTL and starts its layout
+# from the routed base
+ECO_RTL_NAMES = rtl/ardrossan_pkg.sv $(filter-out rtl/ardrossan_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifneq ($(ECO_BASE),)
+RTL_FILES = $(addprefix build/ardrossan16eco1/src/,$(ECO_RTL_NAMES))
 endif
 
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
@@ -81,12 +98,14 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	    || { tail -n 30 $(LOGS)/$(1).log; echo "stage $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
+ifeq ($(ECO_BASE),)
 $(eval $(call stage,1_floorplan,$(FLOW_NETLIST) $(FLOW_LIBERTY)))
 $(eval $(call stage,2_pdn,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_scan,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call stage,4_place,$(FLOW_DIR)/3_scan.odb))
-$(eval $(call stage,5_stitch,$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage,5_stitch,$(FLOW_DIR)/4_place.odb flow/spares.tcl))
 $(eval $(call stage,6_detail,$(FLOW_DIR)/5_stitch.odb))
+endif
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
 $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb ;
@@ -144,6 +163,12 @@ include scripts/checks.mk
 include scripts/list_loop.mk
 include scripts/unit.mk
 
+# Spare cell map and its check
+include scripts/spares.mk
+
+# Patched sources and layout of metal ECO 1
+include eco/eco.mk
+
 # Proofs that the surviving mutants change no port
 MUTANT_PROOFS_MK ?= tools/mutant_proofs.mk
 include $(MUTANT_PROOFS_MK)
@@ -185,12 +210,14 @@ signoff-config: gds timing
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The 8-lane netlist and final DEF against release 1.0's, by SHA-256. The bad
-# case compares a copy of the DEF with one line changed, which must fail.
+# The 8-lane netlist and final DEF against release 1.0's, and the 16-lane
+# base's synthesized netlist against release 1.1's, by SHA-256. The bad case
+# compares a copy of the DEF with one line changed, which must fail.
 RELEASE_HASHES ?= runs/release_1_0.sha256
+BASE_HASHES    ?= runs/release_1_1.sha256
 
 release-unchanged:
-	sha256sum --check $(RELEASE_HASHES)
+	sha256sum --check $(RELEASE_HASHES) $(BASE_HASHES)
 
 release-unchanged-bad:
 	@mkdir -p build/checks/release_bad

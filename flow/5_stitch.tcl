@@ -12,6 +12,12 @@ read_db $flow_dir/4_place.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# ---------------------------------------------------------------- spare cells
+
+if {[info exists spare_cluster_cells]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 # A net left with its driver alone goes, and with it the cells that drove
 # only it: synthesis drives a tied output through buffers, which would
 # otherwise still drive the net of the port's old name.
@@ -375,6 +381,19 @@ foreach port [list $scan_enable_port test_mode mbist_en] {
 detailed_placement
 check_placement
 global_connect
+
+# Legal spares are locked, so that later repairs and legalization keep each
+# cluster together where the map puts it
+if {[info exists spare_cluster_cells]} {
+    set locked 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+        }
+    }
+    puts "Spare cells locked: $locked"
+}
 
 write_db $flow_dir/5_stitch.odb
 write_def $flow_dir/5_stitch.def

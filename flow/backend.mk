@@ -45,11 +45,14 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	@$$(call backend_run,flow/$(2).tcl,$(2))
 endef
 
+# A metal ECO's layout starts from its base's final database (eco/eco.mk)
+ifeq ($(ECO_BASE),)
 $(eval $(call backend_stage,7_cts,7_cts,$(FLOW_DIR)/6_detail.odb))
 $(eval $(call backend_stage,8_route_global,8_route_global,$(FLOW_DIR)/7_cts.odb))
 $(eval $(call backend_stage,9_route,9_route_detail,$(FLOW_DIR)/8_route_global.odb))
 $(eval $(call backend_stage,10_eco,10_eco,$(FLOW_DIR)/9_route.odb))
 $(eval $(call backend_stage,final,11_finish,$(FLOW_DIR)/10_eco.odb))
+endif
 
 $(FLOW_DIR)/7_cts.stamp: $(LIB_SLOW) $(LIB_FAST)
 $(FLOW_DIR)/9_route.def: $(FLOW_DIR)/9_route.odb ;
