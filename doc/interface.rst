@@ -154,6 +154,7 @@ Address            Name        Fields                                           
 0x002              VAR_16      [15:0] low, [31:16] high variance threshold           high 0xFFFF
 0x003              VAR_32      As VAR_16, for 32x32 blocks                           high 0xFFFF
 0x004              VAR_64      As VAR_16, for 64x64 blocks                           high 0xFFFF
+0x006              CONTROL     [0] EDGE_VAR_OFF, from ECO 1 (section 4.1)            0
 0x010 + 4s + ctx   PART_COST   Bytes for none, horizontal, vertical, split           0
 0x020 + ctx        MODE_COST   Bytes for ZERO, NEW, NEAREST, NEAR                    0
 0x028 + ctx        REF_COST    Bytes for LAST, GOLDEN, ALTREF                        0
@@ -171,6 +172,22 @@ superblock's parity, which is the count of headers since reset, modulo 2. Every
 unit works on a superblock with the active set of its parity, so a write made
 between two superblocks applies from the next header of that stream, and a
 superblock still being decided keeps its own values.
+
+4.1 CONTROL
+-----------
+
+CONTROL is present from ECO 1 of the 16-lane block (``ardrossan16eco1``,
+release 1.2). It is shadowed, copied into the active set by the header and read
+back like the registers above. With EDGE_VAR_OFF set in a superblock's active
+set, the variance flags do not narrow the partitions of a square whose edge set
+the frame limits (specification, section 2.4), so such a square is decided by
+cost among its edge set. With the bit clear the block behaves as without ECO 1.
+
+In every earlier layout, release 1.1's and the 8-lane block's, 0x006 is an
+unlisted address: a write is ignored and a read returns 0. Software tells the
+two apart by writing 1 to EDGE_VAR_OFF of a stream and reading it back, which
+returns 1 only with ECO 1. The write then applies from the stream's next header,
+as any other.
 
 MV_COST is one table in memory with no shadow. Its entries for a superblock
 are read after that superblock's header and before its second candidate

@@ -99,7 +99,10 @@ The tree is decided bottom up. For a square ``B`` of size ``S`` with its top-lef
   frame.
 * The variance flags of the best whole-square candidate then narrow the set.
   A forced split leaves split alone. A forbidden split removes split unless
-  split is the only partition left.
+  split is the only partition left. From ECO 1 of the 16-lane block, the flags
+  are ignored for a square with ``has_rows`` or ``has_cols`` false when
+  EDGE_VAR_OFF (register CONTROL) is set in the active set of the square's
+  superblock, which leaves such a square its whole edge set.
 * The partition context is ``above + 2 * left``. ``above`` is 1 when any
   above-row entry over the columns of ``B`` holds a smaller block than ``S``,
   and ``left`` the same for the left-column entries over its rows. Every block
