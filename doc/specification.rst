@@ -759,3 +759,51 @@ for no RTL change. The outline that the frozen RTL gives is the die of
 the goal that joins the derivative's limits (run record *RTL freeze of the
 16-lane derivative*). Release 1.1 is the layout of commit eab8513 with this
 RTL (*Ardrossan-MD release notes*, section 5).
+
+11 Spare cells and metal ECO 1
+==============================
+
+Release 1.2 gives the 16-lane block spare cells in its base layers and
+changes its function once, by a metal-only ECO on that base. The 8-lane block
+keeps the layout of release 1.0 and has no spare cells.
+
+11.1 Spare cells
+----------------
+
+The spares stand in clusters, each of two NAND2, two NOR2, two inverters, one
+AOI22, one OAI22, one AO22 and one buffer (x1 or x2, regular Vt), one scan
+flop (SDFHx1) and a tie cell. The clusters are created after global placement
+and before the chains are stitched, on a grid that spans the core from edge
+to edge with pitches of 34.22 um by 17.11 um, alternate rows offset by half a
+pitch. A grid point inside a macro or its halo moves to the nearest row, and
+a cluster is added wherever a row point would lie more than 17.5 um from one.
+The grid gives 77 clusters and the reach adds 9, 86 in all, or 1,032 cells
+(1.3% of the standard cells). Once legal they are locked, so that later
+repairs keep each cluster together.
+
+Every input of a combinational spare is tied low by its cluster's tie cell,
+its output is open, and it is dont_touch. The spare flop's D is tied low; it
+is clocked from the ungated clock, shifts in a scan chain and is left free
+for the tree builder. The farthest row point lies 18.7 um from a cluster's
+center, against a reach of 20 um. The spare map lists each cluster with its
+position and cells, and marks those that an ECO uses.
+
+11.2 ECO 1
+----------
+
+ECO 1 adds register CONTROL (*Ardrossan-MD interface*, section 4.1). Its
+changes to the RTL, model, case generator and testbench stand as patches,
+which are applied to a copy, so that the base keeps its RTL. The RTL change
+adds the shadow bit of each stream under its own clock gate, its decode and
+read-back, the bit in the active set of each parity, and a gate on the
+variance flags at the partition decision's inputs. The gate takes the active
+bit of the square's superblock parity and the square's ``has_rows`` and
+``has_cols``, so it also holds where the last candidate wins the whole square
+and its flags bypass the best store.
+
+In the layout the change takes five spare flops (the decode, two shadow bits
+and two active bits) and 60 spare gates. A clock gate's enable becomes a hold
+multiplexer on the spare flop's D, since the spares run on the ungated clock.
+The D pins of the four allowed-set registers of the partition decision and of
+bit 0 of the response register move onto the patch's outputs. No cell is
+added, removed, moved or resized.

@@ -8,9 +8,9 @@
 # and sign-off configuration read.
 ECO_SRC     = build/ardrossan16eco1/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED  = rtl model tb tests/bench design.json
+ECO_COPIED  = rtl model tb tests/bench tests/unit tests/list_loop scripts design.json
 
-$(ECO_SRC)/.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.v tests/bench/*) design.json
+$(ECO_SRC)/.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/* tb/models/*.v tests/bench/* tests/unit/*/* tests/list_loop/* scripts/*) design.json
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	@for item in $(ECO_COPIED); do cp -r $$item $(ECO_SRC)/$$item; done
 	@ln -s $(CURDIR)/tests/cases $(ECO_SRC)/tests/cases
@@ -25,6 +25,9 @@ $(ECO_SRC)/.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/mode
 eco-sources: $(ECO_SRC)/.stamp
 
 $(addprefix $(ECO_SRC)/,$(ECO_RTL_NAMES)): $(ECO_SRC)/.stamp ;
+
+# case benches of the patched sources
+include eco/bench.mk
 
 # ---------------------------------------------------------------- layout
 
@@ -53,5 +56,18 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp $(ECO_BASE)/scan_chains.txt
 	@ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) $(call backend_run,eco/eco1.tcl,eco1)
 	@cp $(ECO_BASE)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
 	@grep -E "^(ECO 1|moved|after ECO 1)" $(LOGS)/eco1.log
+
+# ---------------------------------------------------------------- own checks
+
+# The RTL benches and the four-state check read the patched copy, and the
+# placement checks the base's, which ECO 1 leaves as it is
+CHECK_ROOT   = $(ECO_SRC)
+XCHECK_RTL   = $(ECO_SRC)/rtl
+PLACED_DEF   = $(ECO_BASE)/5_stitch.def
+REPAIRED_DEF = $(ECO_BASE)/6_detail.def
+FLOW_SUMMARY = $(ECO_BASE)/reports/summary.txt
+SPARE_MAP    = doc/spare_map16eco1.csv
+
+own-checks own-checks-bad: $(ECO_SRC)/.stamp
 
 endif

@@ -163,6 +163,22 @@ worst-paths:
 
 worst-sessions: $(WORST_REPORTS)
 
+# The new paths of a metal ECO: through its own nets, func at SS and FF
+ECO_NETS      ?= eco1_*
+NEW_PATHS_DIR ?= $(CHECK_DIR)/new_paths
+
+.PHONY: new-paths
+new-paths: $(NEW_PATHS_DIR)/SS.tsv $(NEW_PATHS_DIR)/FF.tsv
+	$(PYTHON) scripts/worst_paths.py $(NEW_PATHS_DIR)/table --modes func --count $(WORST_COUNT) | tee $(NEW_PATHS_DIR)/new_paths.txt
+
+$(NEW_PATHS_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
+	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $* --mode func \
+	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) \
+	    --worst $(WORST_COUNT) --through '$(ECO_NETS)' --out $@
+	@mkdir -p $(NEW_PATHS_DIR)/table/func/$*
+	@ln -sf ../../../$*.setup.rpt $(NEW_PATHS_DIR)/table/func/$*/setup.rpt
+	@ln -sf ../../../$*.hold.rpt $(NEW_PATHS_DIR)/table/func/$*/hold.rpt
+
 $(WORST_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
 	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $(notdir $*) --mode $(patsubst %/,%,$(dir $*)) \
 	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) \

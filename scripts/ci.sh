@@ -58,6 +58,14 @@ step case-bench make case-bench
 step case-bench16 make CONFIG=ardrossan16 case-bench
 step case-bench-bad make CONFIG=ardrossan16 case-bench-bad case-bench-mutant
 
+# ---------------------------------------------------------------- metal ECO 1
+
+# The patched copy of the sources, its case benches with edge_var, and their
+# bad cases: a changed record, late CONTROL writes and the RTL without the gate
+step eco-sources make CONFIG=ardrossan16eco1 eco-sources
+step eco-case-bench make CONFIG=ardrossan16eco1 eco-case-bench
+step eco-case-bench-bad make CONFIG=ardrossan16eco1 eco-case-bench-bad eco-case-bench-ungated
+
 # ---------------------------------------------------------------- 16-lane derivative
 
 # Synthesis and the layout stages take eight threads each, so the derivative's
@@ -68,6 +76,7 @@ placed16=yes
 step synthesis16 make CONFIG=ardrossan16 synth || placed16=no
 step stitch16 make CONFIG=ardrossan16 stitch || placed16=no
 step floorplan16 make CONFIG=ardrossan16 check-floorplan
+step spares16 make CONFIG=ardrossan16 spare-check-placed
 
 derivative_signoff() {
     passed=0
@@ -75,6 +84,8 @@ derivative_signoff() {
     failures=""
     step function16 run_signoff signoff/ardrossan16.toml "$OUT/function16.signoff.log" \
         --only lock,design,bench --out build/signoff/ci16-function -j "$JOBS16"
+    step function16eco1 run_signoff signoff/ardrossan16eco1.toml "$OUT/function16eco1.signoff.log" \
+        --only lock,design,bench --out build/signoff/ci16eco1-function -j "$JOBS16"
     if [ "$placed16" = yes ]; then
         step early16 run_signoff signoff/ardrossan16.toml "$OUT/early16.signoff.log" \
             --early build/ardrossan16/flow/5_stitch.def --out build/signoff/ci16-early -j "$JOBS16"

@@ -12,7 +12,9 @@ LIST_LOOP_WRITES     ?= 33
 LIST_LOOP_BAD_WRITES ?= 34
 LIST_LOOP_THREADS    ?= 2
 
-LIST_LOOP = $(PYTHON) scripts/list_loop.py --sim "$(SIM_RTL_CMD)" --header $(LIST_LOOP_HEADER)
+CHECK_ROOT           ?= .
+
+LIST_LOOP = $(PYTHON) $(CHECK_ROOT)/scripts/list_loop.py --sim "$(SIM_RTL_CMD)" --header $(LIST_LOOP_HEADER)
 
 .PHONY: list-loop list-loop-bad
 

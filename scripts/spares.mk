@@ -26,6 +26,12 @@ SPARE_CHECK  = $(SPARE_MAP_PY) check --map $(SPARE_MAP) --reach $(SPARE_REACH) -
 
 .PHONY: spare-map spare-check spare-check-placed spare-check-bad spare-table
 
+# own checks of the 16-lane layouts, which carry spares
+ifneq ($(findstring ARDROSSAN_LANES=16,$(RTL_DEFINES)),)
+OWN_CHECKS     += spare-check
+OWN_CHECKS_BAD += spare-check-bad
+endif
+
 # No prerequisite names a flow product, so that a check never restarts the
 # flow; a missing DEF or map fails the script instead.
 
@@ -59,3 +65,15 @@ spare-check-bad:
 	    && grep -q "^SPARE CHECK FAILED" $(SPARE_BAD_DIR)/check.log \
 	    || { cat $(SPARE_BAD_DIR)/check.log; echo "missing cluster not caught by both the map and the reach"; exit 1; }
 	@echo "missing corner cluster rejected as expected"
+
+# ---------------------------------------------------------------- hand-off
+
+# The map goes to the integrator with the other views
+ifneq ($(findstring ARDROSSAN_LANES=16,$(RTL_DEFINES)),)
+handoff: handoff-spare-map
+endif
+
+.PHONY: handoff-spare-map
+handoff-spare-map:
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(SPARE_MAP) $(HANDOFF_DIR)/spare_map.csv

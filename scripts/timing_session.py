@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--worst", type=int, default=0,
                         help="also write the N worst setup and hold paths beside the table")
+    parser.add_argument("--through", help="with --worst, only paths through the nets of this pattern")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -77,6 +78,8 @@ def main():
                         sha256(Path(args.signoff) / "report.json"), sha256(SESSION)])
     if args.worst:
         inputs += f"\tworst {args.worst}"
+    if args.through:
+        inputs += f"\tthrough {args.through}"
     if out.is_file():
         with open(out) as handle:
             if handle.readline().rstrip("\n") == inputs:
@@ -92,6 +95,8 @@ def main():
         environment.update(SESSION_WORST=str(args.worst),
                            SESSION_WORST_SETUP=str(out.with_suffix(".setup.rpt").resolve()),
                            SESSION_WORST_HOLD=str(out.with_suffix(".hold.rpt").resolve()))
+    if args.through:
+        environment.update(SESSION_THROUGH=args.through)
     # The session runs in the table's folder, so a relative settings variant
     # is named from the project's root
     variant = environment.get("FLOW_SETTINGS_VARIANT", "")

@@ -155,10 +155,20 @@ if {[info exists ::env(SESSION_PATHS)]} {
 }
 
 # Worst paths of the mode, one a endpoint
+# An ECO's new paths alone: those through its own nets
+set through {}
+if {[info exists ::env(SESSION_THROUGH)]} {
+    set through_nets [get_nets $::env(SESSION_THROUGH)]
+    if {[llength $through_nets] == 0} {
+        puts "Error: no net matches $::env(SESSION_THROUGH)"
+        exit 1
+    }
+    set through [list -through $through_nets]
+}
 if {[info exists ::env(SESSION_WORST)]} {
-    report_checks -path_delay max -group_path_count $::env(SESSION_WORST) -endpoint_path_count 1 \
+    report_checks -path_delay max {*}$through -group_path_count $::env(SESSION_WORST) -endpoint_path_count 1 \
         -format full -digits 4 > $::env(SESSION_WORST_SETUP)
-    report_checks -path_delay min -group_path_count $::env(SESSION_WORST) -endpoint_path_count 1 \
+    report_checks -path_delay min {*}$through -group_path_count $::env(SESSION_WORST) -endpoint_path_count 1 \
         -format full -digits 4 > $::env(SESSION_WORST_HOLD)
 }
 

@@ -7,10 +7,14 @@ UNIT_LANES      = $(if $(findstring ARDROSSAN_LANES=16,$(RTL_DEFINES)),16,8)
 UNIT_MUTANT     ?= tests/cases/mutants/lane_sum_bit6.patch
 UNIT_MUTANT_DIR  = $(CHECK_DIR)/unit_mutant
 
+# The RTL benches run in CHECK_ROOT, a tree with rtl/, tb/ and tests/: the
+# repository, or the patched copy of an ECO
+CHECK_ROOT      ?= .
+
 .PHONY: unit-front unit-front-mutant case-bench case-bench-bad case-bench-mutant
 
 unit-front:
-	sh tests/unit/front/run.sh $(UNIT_LANES)
+	cd $(CHECK_ROOT) && sh tests/unit/front/run.sh $(UNIT_LANES)
 
 # The bench runs on a patched copy of the RTL and must fail on its statistics
 unit-front-mutant:
@@ -30,7 +34,7 @@ CASE_BENCH_MUTANT_DIR = $(CHECK_DIR)/case_bench_mutant
 case-bench case-bench-bad case-bench-mutant: SIM_THREADS = 2
 
 case-bench:
-	sh tests/bench/run.sh $(UNIT_LANES) variance "$(SIM_RTL_CMD)"
+	cd $(CHECK_ROOT) && sh tests/bench/run.sh $(UNIT_LANES) variance "$(SIM_RTL_CMD)"
 
 case-bench-bad:
 	@rm -rf $(CASE_BENCH_BAD_DIR) && mkdir -p $(CASE_BENCH_BAD_DIR)/tests/cases

@@ -38,11 +38,12 @@ def main():
     parser.add_argument("--count", type=int, default=5)
     parser.add_argument("--setup-corner", default="SS")
     parser.add_argument("--hold-corner", default="FF")
+    parser.add_argument("--modes", default=",".join(MODES), help="modes, with commas between them")
     args = parser.parse_args()
 
     status = 0
     for check, corner in (("setup", args.setup_corner), ("hold", args.hold_corner)):
-        for mode in MODES:
+        for mode in args.modes.split(","):
             report = Path(args.timing) / mode / corner / f"{check}.rpt"
             if not report.is_file():
                 print(f"FAIL  no report {report}")
