@@ -94,9 +94,9 @@ diff -ru a/tb/ardrossan_tb.sv b/tb/ardrossan_tb.sv
 +    drain();
 +    report_checked();
 +
-+    // The sweep gaps are turned off, because they would hold each CONTROL
-+    // write of edge_var back past the first record of the superblock
-+    // before it. The superblock counts start again with the case.
++    // The sweep gaps are turned off for edge_var, because they hold one of
++    // its CONTROL writes back past the first record of the superblock before
++    // it. The superblock and CONTROL counts start again with the case.
 +    src_sweep        = 1'b0;
 +    headers_seen     = 0;
 +    last_pixels_seen = 0;
