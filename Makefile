@@ -187,12 +187,13 @@ cases:
 
 FORCE:
 
-# Whole sign-off of both lane counts: each block from RTL to GDS, the whole
-# sign-off run on it, then the project's own checks. Every part runs even when
-# an earlier one fails. SIGNOFF_FLAGS takes --record or --release.
+# Whole sign-off of the three blocks (8 lanes, the 16-lane base and the base
+# after ECO 1): each from RTL to GDS, the whole sign-off run on it, then the
+# project's own checks. Every part runs even when an earlier one fails.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS ?= ardrossan ardrossan16
+SIGNOFF_CONFIGS ?= ardrossan ardrossan16 ardrossan16eco1
 
 .PHONY: signoff-config release-unchanged release-unchanged-bad
 
@@ -204,7 +205,8 @@ signoff:
 	$(MAKE) --no-print-directory release-unchanged || status=1; \
 	exit $$status
 
-signoff-config: gds timing
+# An ECO's layout has no placement stages of its own, so no flow timing report
+signoff-config: gds $(if $(ECO_BASE),,timing)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

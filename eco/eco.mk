@@ -71,3 +71,13 @@ SPARE_MAP    = doc/spare_map16eco1.csv
 own-checks own-checks-bad: $(ECO_SRC)/.stamp
 
 endif
+
+# ---------------------------------------------------------------- patch tables
+
+# The run record's tables of the patch, from the mapping and the ECO stage
+ifneq ($(ECO_BASE),)
+.PHONY: eco-patch-table
+eco-patch-table:
+	$(PYTHON) eco/patch_table.py --table $(ECO_TABLE) --nets $(FLOW_DIR)/reports/eco1_nets.txt \
+	    --commit $$(git rev-parse --short HEAD) --out runs/eco1_patch.rst
+endif

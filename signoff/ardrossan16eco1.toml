@@ -77,13 +77,14 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 # ---------------------------------------------------------------- case bench
 
-# The variance case puts the best candidate's variance just either side of
-# every threshold, so that a wrong SUM changes a decision. The top-level
-# testbench runs a fixed list of cases, so a second bench replays it.
+# The case testbench of the patched copy replays the variance case and
+# edge_var, the case of ECO 1; the top-level testbench replays edge_var after
+# the edges case
 [[extra_bench]]
 top      = "ardrossan_case_tb"
-files    = ["tests/bench/ardrossan_case_tb.sv"]
-plusargs = ["+case=variance +seed=1", "+case=variance +seed=2"]
+files    = ["build/ardrossan16eco1/src/tests/bench/ardrossan_case_tb.sv"]
+plusargs = ["+case=variance +seed=1", "+case=variance +seed=2",
+            "+case=edge_var +seed=1", "+case=edge_var +seed=2"]
 
 # ---------------------------------------------------------------- scan
 
