@@ -37,3 +37,22 @@ ardrossan16,superblock_interval_excess_cycles,-70
 ardrossan16,synth_cells,63615
 ardrossan16,timed_endpoints,149624
 ardrossan16,wire_length_um,589640
+ardrossan16eco1,bench_cycles,22231
+ardrossan16eco1,bench_decision_latency_cycles,48
+ardrossan16eco1,bench_lanes,16
+ardrossan16eco1,bench_list_latency_cycles,8
+ardrossan16eco1,bench_mbist_cycles,2572
+ardrossan16eco1,bench_superblock_cycles,3330
+ardrossan16eco1,cell_area_um2,13108.4
+ardrossan16eco1,core_area_um2,37477.7
+ardrossan16eco1,die_area_um2,38669.8
+ardrossan16eco1,excepted_endpoints,0
+ardrossan16eco1,exceptions,1
+ardrossan16eco1,hold_slack_ns,0.012188
+ardrossan16eco1,period_ns,1
+ardrossan16eco1,power_mw,113.442
+ardrossan16eco1,setup_slack_ns,0.05724
+ardrossan16eco1,superblock_interval_excess_cycles,-70
+ardrossan16eco1,synth_cells,63714
+ardrossan16eco1,timed_endpoints,149982
+ardrossan16eco1,wire_length_um,592147
