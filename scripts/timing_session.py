@@ -43,8 +43,12 @@ def check_layout(signoff, def_file):
         raise SystemExit(f"no {report}: the sign-off run is missing or unfinished")
     inputs = json.loads(report.read_text()).get("inputs", {})
     judged = [digest for name, digest in inputs.items() if name.endswith("final.def")]
+    # An ECO's run also names its base's DEF, the start of its frozen check
+    if len(judged) > 1:
+        judged = [digest for name, digest in inputs.items()
+                  if name.endswith("final.def") and Path(name).resolve() == Path(def_file).resolve()]
     if len(judged) != 1:
-        raise SystemExit(f"{report} names {len(judged)} final DEFs, so the layout it judged is unknown")
+        raise SystemExit(f"{report} names {len(judged)} final DEFs as {def_file}, so the layout it judged is unknown")
     if sha256(def_file) != judged[0]:
         raise SystemExit(f"{def_file} is not the layout that {signoff} judged: run sign-off on it first")
 
