@@ -16,7 +16,8 @@ plan (rows D6 and D7 in the sign-off configuration and the tests), and is
 covered by the test or run named. The status column gives the
 last result of that test or run, with the commit that gave it. Rows D1 to D5
 come from the same review of the 16-lane derivative (specification, section
-10), and rows D6 and D7 from its closure.
+10), rows D6 and D7 from its closure, and rows E1 to E6 from the review of
+the plan for release 1.2 (specification, section 11).
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +202,77 @@ come from the same review of the 16-lane derivative (specification, section
        with its first seed, 28 of 30 at 16 lanes (eab8513). The release
        count takes the design's own testbench alone and keeps it as a
        survivor, 27 of 30 (run signoff16_release)
+
+   * - E1
+     - ECO 1 first planned EDGE_VAR_OFF as bit 31 of FRAME_SIZE, which the
+       locked configuration case writes set and reads back, expecting 0.
+     - serious
+     - CONTROL at 0x006, an address that no locked case writes or reads.
+       Before the ECO it is unlisted and reads 0.
+     - The seven locked cases on the patched RTL and on the ECO'd netlist.
+     - passed: the patched top-level bench and the case bench at 16 lanes
+       (``make CONFIG=ardrossan16eco1 eco-case-bench``); sign-off bench and
+       gate simulation of ``ardrossan16eco1`` (run eco1_release)
+   * - E2
+     - At 4,320 rows, superblock row 67, the 64x64 square has ``has_rows``
+       false and the last candidate wins it with its variance above the high
+       threshold. Its flags bypass the best store, so a gate after the
+       store's read register would leave the forced split in place.
+     - serious
+     - The gate stands at the partition decision's force and forbid inputs,
+       qualified by the square's ``has_rows`` and ``has_cols`` and by the
+       active bit of its superblock's parity.
+     - Case ``edge_var``, which holds that square (candidate 11, forced
+       split), and its bad case on the patched RTL without the gate.
+     - passed: the square is decided horizontal with the bit set; without
+       the gate ``edge_var`` fails at that record while the locked cases
+       pass (``eco-case-bench-ungated``)
+   * - E3
+     - Spare flops run on the ungated clock. With only their D cones mapped
+       they would load every cycle, so a later VAR_16 write would clear the
+       shadow bit, and a write between superblocks would change the
+       superblock still being decided.
+     - serious
+     - Each clock-gate enable of the new registers becomes a hold
+       multiplexer on the spare flop's D, with Q from QN through a spare
+       inverter where the logic needs it.
+     - Sign-off equivalence of the ECO'd routed netlist with the patched
+       RTL; the writes between superblocks in ``edge_var``.
+     - passed: equivalence 6 of 6 with the five spare flops matched;
+       both writes land before the first record of the superblock before
+       them (run eco1_release)
+   * - E4
+     - Reconnecting spare pins alone changes no existing cell's input, so
+       the change could not take effect.
+     - serious
+     - The patch moves the D pins of the four allowed-set registers of the
+       partition decision and of bit 0 of the response register onto patch
+       outputs, and the ECO lists each move.
+     - Sign-off's frozen check with ``base_layers``; equivalence.
+     - passed: 0 cells added, removed, moved or resized, 116 nets rerouted,
+       five pins moved (run eco1_release)
+   * - E5
+     - Editing rtl/ and model/ for the ECO would break the rule that the
+       frozen design's RTL and scripts stay as they are.
+     - serious
+     - The RTL, model, case generator and testbench changes are patches in
+       eco/, applied by make to a copy under the ECO's build folder, which
+       its synthesis and sign-off configuration read.
+     - The base's synthesized netlist against release 1.1's hash;
+       ``signoff lock`` on the unchanged tb/.
+     - passed: ``make release-unchanged`` (base netlist equal to release
+       1.1's, 8-lane netlist and DEF equal to release 1.0's); lock passes
+   * - E6
+     - A spare check of distance alone passes with an interior cluster
+       removed, since its neighbours still reach every row point.
+     - minor
+     - The check also compares every cluster of the committed map, with its
+       cells, against the DEF. Its bad case removes the cluster nearest a
+       core corner.
+     - ``make CONFIG=ardrossan16 spare-check`` and ``spare-check-bad``.
+     - passed: farthest row point 18.7 um of 20, 86 clusters as mapped; the
+       bad case, without corner cluster 08, fails on the map and on the reach
+       (32.8 um)
 
 2 Later cases
 =============

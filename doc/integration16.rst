@@ -18,21 +18,28 @@ timing and power. ``make handoff CONFIG=ardrossan16`` builds the views below
 under ``build/ardrossan16/handoff`` from the routed layout. The figures in
 these notes come from the release run of version 1.1 recorded in
 *Ardrossan-MD release notes*, section 5, unless a section names another run.
+Release 1.2 delivers the block after metal ECO 1, whose views ``make handoff
+CONFIG=ardrossan16eco1`` builds under ``build/ardrossan16eco1/handoff``, with
+the spare map beside them. Section 10 gives what changes with it.
 
-========  ==================================  ===============  ====================================
-View      File under ``handoff``              Make target      Content
-========  ==================================  ===============  ====================================
-GDS       ``ardrossan.gds``                   ``gds``          Routed layout, macros as black boxes
-LEF       ``ardrossan.lef``                   ``handoff``      Abstract, pins on their edges
-Liberty   ``ardrossan_<corner>.lib``          ``handoff``      Timing model at SS, TT and FF
-Netlist   ``ardrossan.v``                     ``handoff``      Routed netlist, taps and fill left out
-SPEF      ``ardrossan_<corner>.spef``         ``handoff``      Parasitics, as sign-off extracts them
-SDC       ``ardrossan_<mode>.sdc``            ``handoff``      Constraints of each mode
-Pin list  *Ardrossan-MD pin list at 16        ``pin-list``     Every port bit with pin, budget, role
-          lanes*
-========  ==================================  ===============  ====================================
+=========  ==================================  ===============  ====================================
+View       File under ``handoff``              Make target      Content
+=========  ==================================  ===============  ====================================
+GDS        ``ardrossan.gds``                   ``gds``          Routed layout, macros as black boxes
+LEF        ``ardrossan.lef``                   ``handoff``      Abstract, pins on their edges
+Liberty    ``ardrossan_<corner>.lib``          ``handoff``      Timing model at SS, TT and FF
+Netlist    ``ardrossan.v``                     ``handoff``      Routed netlist, taps and fill left out
+SPEF       ``ardrossan_<corner>.spef``         ``handoff``      Parasitics, as sign-off extracts them
+SDC        ``ardrossan_<mode>.sdc``            ``handoff``      Constraints of each mode
+Pin list   *Ardrossan-MD pin list at 16        ``pin-list``     Every port bit with pin, budget, role
+           lanes*
+Spare map  ``spare_map.csv``                   ``handoff``      Every spare cell with its position
+                                                                and use, from release 1.2
+                                                                (section 10.3)
+=========  ==================================  ===============  ====================================
 
-Every make target above takes ``CONFIG=ardrossan16``. The corners are
+Every make target above takes ``CONFIG=ardrossan16`` or
+``CONFIG=ardrossan16eco1``. The corners are
 ``slow``, ``typical`` and ``fast`` and the modes ``func``, ``mbist``,
 ``capture`` and ``shift``. Each Liberty view is written in a timing session
 of its own corner, so that a fast view never carries slow delays. ``make
@@ -218,3 +225,130 @@ the same cell names. The top cell draws on M1 to M7. ``make gds-check
 CONFIG=ardrossan16`` checks that the one top cell is ``ardrossan``, that its
 327 pin labels match the derivative's LEF abstract, and that the 17 macro
 references lie where its DEF places the instances of section 4.
+
+10 Release 1.2
+==============
+
+10.1 Delivered block
+--------------------
+
+Release 1.2 delivers ``ardrossan16eco1``. Its base, ``ardrossan16``, is the
+synthesized netlist of release 1.1 laid out again in the same die with spare
+cells (section 10.3), and metal ECO 1 then changes the base's wiring alone
+(section 10.4). The cell name, ports, modes, memories, self-test and views are
+those of sections 1 to 9. Sign-off's frozen check holds the pins, outline,
+clock tree and base layers of the delivered block to those of its base.
+
+The new base changes the figures of sections 3, 5, 6 and 8, as the table gives.
+The columns come from the release runs ``signoff16_release`` (release 1.1),
+``base16_release`` (the base) and ``eco1_release`` (the delivered block).
+
+==============================  =============  =============  ========================
+Figure                          Release 1.1    1.2 base       1.2 delivered (ECO 1)
+==============================  =============  =============  ========================
+Setup at SS (ps)                +54.2          +57.2          +57.2
+Hold at FF (ps)                 +12.1          +12.2          +12.2
+Mean clock arrival, SS (ps)     250.4          271.9          271.9
+Register skew, SS (ps)          37.9           27.4           27.4
+Scan chain length (flops)       1,558 / 1,559  1,565 / 1,566  1,565 / 1,566
+Power, workload run (mW)        112.1          113.4          113.4
+Static drop, worst rail         1.54%          1.60%          1.60%
+Placed cells                    78,302         79,617         79,617
+==============================  =============  =============  ========================
+
+The 86 spare flops are further clock sinks, spread evenly over the whole
+core, so the base's tree arrives 21.5 ps later at SS than release 1.1's. The clock at the block's ``clk`` pin must lead the neighbouring
+registers by the delivered block's mean arrival of each corner, which the
+func SDC of the hand-off states with its reference registers, in the form of
+section 8. The pipe's grid must keep its own drop within what the block's
+drop leaves of the 2% limit.
+
+10.2 CONTROL register
+---------------------
+
+ECO 1 adds one register to each stream's set (*Ardrossan-MD interface*,
+section 4.1), given in the table.
+
+=======  ========  ==================  =====
+Address  Name      Field               Reset
+=======  ========  ==================  =====
+0x006    CONTROL   [0] EDGE_VAR_OFF    0
+=======  ========  ==================  =====
+
+With EDGE_VAR_OFF set, a square whose edge set the frame limits is decided by
+cost among that edge set, and the variance flags no longer narrow it. With the
+bit clear the block behaves as without ECO 1.
+
+Software detects ECO 1 by writing 1 to CONTROL of a stream and reading it
+back. The read returns 1 only with ECO 1. In every other layout (release 1.1,
+the base and the 8-lane block) 0x006 is an unlisted address, so the write is
+ignored and the read returns 0. Like any other write, it applies from the
+stream's next header, so software that does not want the bit set must write 0
+before that header.
+
+10.3 Spare cells and the spare map
+----------------------------------
+
+The base carries 86 spare clusters, 77 on a staggered grid of 34.22 um by
+17.11 um and 9 added for reach, so that no point of a cell row lies farther
+than 18.7 um from a cluster's center. Every cluster holds the cells of the
+table, 1,032 in all, which are 1.3% of the 79,617 standard cells (fill,
+decap and tap cells excluded). ECO 1 uses 65 of them.
+
+============  ============  ======  =============
+Cell          Per cluster   In all  Used by ECO 1
+============  ============  ======  =============
+NAND2x1       2             172     14
+NOR2x1        2             172     14
+INVx1         2             172     22
+AOI22x1       1             86      2
+OAI22x1       1             86      5
+AO22x1        1             86      3
+BUFx2         1             86      0
+SDFHx1        1             86      5
+TIELOx1       1             86      0
+============  ============  ======  =============
+
+A free spare has its inputs tied low by its cluster's tie cell and its output
+open. The spare flops run on the ungated clock and shift in the scan chains
+(*Ardrossan-MD specification*, section 11.1).
+
+``spare_map.csv`` lists every spare cell on a line of its own. Three comment
+lines, each starting with ``#``, come first and name the DEF and commit that
+the map was written from. The delivered map is that of the ECO'd block, and
+its columns are given in the table.
+
+==================================  ====================================================
+Column                              Content
+==================================  ====================================================
+``cluster``                         Cluster number, 00 to 85
+``instance``                        Instance name in the netlist and DEF
+``master``                          Cell master, with its ``_ASAP7_75t_R`` suffix
+``x_um``, ``y_um``                  Lower-left corner of the cell from the die's
+                                    origin (um)
+``used``                            ``yes`` for a cell that ECO 1 uses, otherwise ``no``
+``center_x_um``, ``center_y_um``    Center of the cluster, the mean of its cell
+                                    centers (um)
+==================================  ====================================================
+
+10.4 Masks and nets of ECO 1
+----------------------------
+
+ECO 1 adds, removes, moves and resizes no cell. It uses 65 spare cells, adds
+60 nets, moves five D pins onto the patch's outputs (those of
+``u_tree.u_selector.u_decision.allowed1[0]`` to ``[3]`` and of
+``u_config.cfg_rsp_data[0]``), and reroutes 116 nets, as counted by
+sign-off's frozen check. The run record *ECO 1 release* lists the nets.
+
+The router routes signals on M2 to M7 and reaches M1 only at cell pins. The
+rerouted nets use M1 to M7 and the vias VIA12 to VIA67, so ECO 1 changes every
+signal metal and via mask of the block, as the table gives. Wafers of the
+base held before M1 can therefore take ECO 1.
+
+========================  ===============
+Masks                     ECO 1
+========================  ===============
+M1 to M7                  changed
+V1 to V6                  changed
+Base layers below M1      unchanged
+========================  ===============

@@ -37,3 +37,5 @@ list_loop,2026-12-21,4c45432,RTL simulation at 8 and 16 lanes (loop 40 at 33 wri
 signoff16_first,2026-12-21,951ad62,final at 16 lanes (sign-off FAIL: no record row; every judged check passed),54.2,0.0,12.1,0,0,12883.7,54.24,55.91
 signoff_both,2026-12-21,78841a6 (8 lanes) and 8398a6c (16 lanes),final at both lane counts (SIGNOFF PASS each; recorded),64.0 / 54.2,0.0 / 0.0,11.4 / 12.1,0 / 0,0 / 0,12632.2 / 12883.7,54.47 / 54.24,not read / 55.91
 signoff16_release,2026-12-21,eab8513,final at 16 lanes (release run SIGNOFF PASS 29 passed; clean-clone make signoff of both SIGNOFF PASS each; 8-lane netlist and DEF equal release 1.0),54.2,0.0,12.1,0,0,12883.7,54.24,55.91
+base16_release,2026-12-22,58d4a0d,final at 16 lanes with 86 spare clusters (release run SIGNOFF PASS 29 passed),57.2,0.0,12.2,0,0,13108.4,54.77,56.33
+eco1_release,2026-12-22,0a060ce,metal ECO 1 on the base (recorded run SIGNOFF PASS 29 passed; release run SIGNOFF PASS 30 passed; frozen 0 cells changed; 116 nets rerouted),57.2,0.0,12.2,0,0,13108.4,54.77 (base),56.33 (base)

@@ -8,11 +8,16 @@ next superblock and sends it west. The block is one flat level in ASAP7 at
 1.0 GHz, with 17 SRAM macros, memory self-test and full scan. Release 1.0 has
 8 pixel lanes and carries one 4K60 stream. Release 1.1 adds the derivative
 `ardrossan16`, the same RTL with `LANES` = 16 in its own outline, which
-carries one 8K30 or two 4K60 streams ([doc/release_notes.rst](doc/release_notes.rst)).
+carries one 8K30 or two 4K60 streams. Release 1.2 lays `ardrossan16` out again
+with spare cells and delivers `ardrossan16eco1`, that base after metal ECO 1,
+which adds register CONTROL (0x006, bit 0 EDGE_VAR_OFF) by rewiring spares
+alone ([doc/release_notes.rst](doc/release_notes.rst)). The 8-lane block stays
+at release 1.0.
 
 ![Routed layout, 8 lanes](doc/layout.png)
 
-The routed derivative is pictured in [doc/layout16.png](doc/layout16.png).
+The routed derivative of release 1.1 is pictured in
+[doc/layout16.png](doc/layout16.png).
 
 ## Targets and results
 
@@ -55,6 +60,37 @@ Macro paths rest on the fakeram's typical-only view with a 10% derate, so
 they are estimates. The size check holds both lane counts to the ceiling of
 100,000 cells (62,222 and 63,452 counted, buffers and ties aside).
 
+Release 1.2 is the layout of commit 0a060ce, signed off by two release runs.
+Run `base16_release` (record
+[runs/base16_release.rst](runs/base16_release.rst)) on the base with spare
+cells ended **SIGNOFF PASS** with 29 checks passed, and met each of its
+targets in the table below. Its synthesized netlist is release 1.1's byte for
+byte. Run `eco1_release` on the block after ECO 1 ended **SIGNOFF PASS** with 30 checks passed, the frozen check among them. The
+table gives both beside the limits.
+
+| Target | Limit | 16 lanes, base (`base16_release`) | 16 lanes, ECO 1 (`eco1_release`) |
+|---|---|---|---|
+| Setup at SS, every mode | 0 ps, 30 ps uncertainty, 5% OCV | +57.2 ps | +57.2 ps |
+| Hold at FF, every mode | 0 ps, 8 ps uncertainty | +12.2 ps | +12.2 ps |
+| Paths of ECO 1, setup at SS / hold at FF | 0 ps | none | +103.4 ps / +35.2 ps |
+| Clock skew / mean arrival, SS | sign-off clocks check | 27.4 / 271.9 ps | 27.4 ps / 271.9 ps |
+| Superblock interval | 3,400 cycles | 3,330 | 3,330 |
+| Decision latency | 96 cycles | 48 | 48 |
+| List loop | 40 cycles | 8 | 8 |
+| MBIST | 16,000 cycles | 2,572 | 2,572 |
+| Cells | limit 100,000 | 63,615 synthesized, 79,617 placed | 63,714 synthesized, 79,617 placed |
+| Utilization after macros and halos | 54% at placement, within 1 point | 54.77% placed | the base's placement |
+| Outline | 38,670 um2 | 278.10 x 139.05 um | the base's |
+| Scan | 12 chains within 5% | 1,565 or 1,566 flops | 1,565 or 1,566 |
+| Static IR drop, memories at full access | 2% per rail | 1.60% | 1.60% |
+| Base layers, pins, outline, clock tree | those of the base | none | kept, 0 cells added, removed, moved or resized, 116 nets rerouted |
+| Equivalence with the patched RTL | every point | none | 6 of 6, spare flops matched |
+| Mutants at the release | 26 of 30 | 27 of 30 | 27 of 30 (28 of 30 with the case testbench) |
+| Power at the workload | none | 113.4 mW (7.24 mW clock) | 113.4 mW |
+
+The base's clock tree arrives 21.5 ps later at SS than release 1.1's, because
+its 86 spare flops are further sinks, spread evenly over the whole core.
+
 ## Status
 
 Closed at 8 lanes (release 1.0): specification and interface, reference
@@ -71,9 +107,21 @@ its own checks with their bad cases, the variance case that catches the
 16-lane draw's SUM row mutant, the ten worst paths of every mode with their
 causes, and its hand-off (views, stand-alone SDCs checked against sign-off's
 slack, pin list, MBIST group map, integration notes with its own figures).
-Review rows D1 to D7 have their results. [signoff/pending](signoff/pending)
-holds no row. The figures in this README come from commit eab8513 (16 lanes)
-and 41c0d71 (8 lanes).
+Review rows D1 to D7 have their results.
+
+Closed at 16 lanes (release 1.2): the base with 86 spare clusters of 12 cells
+(1,032 cells, 1.3% of the standard cells), created before stitching and locked
+once legal, its spare map, and the spare check with its bad case (farthest row
+point 18.7 um from a cluster's center, against a reach of 20 um). Register
+CONTROL is in the specification and interface. Also closed are the ECO's
+patched sources, the case `edge_var` and the case benches with their bad
+cases, the patch logic synthesized onto the spare masters alone (65 cells, 5
+flops), its mapping onto the nearest free spares, the incremental routing from
+the base, the sign-off of both blocks with the ECO's frozen check and
+equivalence, and the hand-off of the ECO'd block with its spare map. Review
+rows E1 to E6 have their results. [signoff/pending](signoff/pending) holds no
+row. The figures in this README come from commit 0a060ce (release
+1.2), eab8513 (release 1.1) and 41c0d71 (8 lanes).
 
 Open or left as it is:
 
@@ -87,10 +135,16 @@ Open or left as it is:
   survivor (27 of 30).
 - The macros have typical-only timing views and no layout in the kit: their
   paths are estimates, and they are black boxes in the GDS.
-- The worst setup paths at 16 lanes run through the lane reduction (+54.2 ps)
-  and the worst hold paths are an input register and scan links (+12.1 ps).
-  Both are met, and the next steps for margin are written in the release
-  record.
+- The worst setup paths of release 1.1 run through the lane reduction
+  (+54.2 ps) and the worst hold paths are an input register and scan links
+  (+12.1 ps). Both are met, and the next steps for margin are written in the
+  release record.
+- The 8-lane block has no spare cells.
+- ECO 1 changes every signal metal and via mask (M1 to M7, V1 to V6),
+  because the router was not held to the upper layers for its nets.
+- The patch logic of ECO 1 restates the RTL patch at the base netlist's
+  registers, and equivalence proves it equal to the patched RTL. It is not
+  cut out of a netlist synthesized from the patched RTL.
 - The plan's clock trunk was measured and not used ([runs/cts_trunk.rst](runs/cts_trunk.rst)).
 
 ## Use
@@ -104,26 +158,36 @@ unit benches), KLayout's Python module (the GDS merge and check) and
 Python 3. The ASAP7 platform of OpenROAD-flow-scripts is found through
 `FLOW_HOME`.
 
-Every target serves both lane counts: `CONFIG=ardrossan` (the default, 8
-lanes, build folder `build`) or `CONFIG=ardrossan16` (16 lanes, build folder
-`build/ardrossan16`, the define `ARDROSSAN_LANES=16`, sign-off configuration
-`signoff/ardrossan16.toml`).
+Every target serves the three blocks: `CONFIG=ardrossan` (the default, 8
+lanes, build folder `build`), `CONFIG=ardrossan16` (the 16-lane base, build
+folder `build/ardrossan16`, the define `ARDROSSAN_LANES=16`, sign-off
+configuration `signoff/ardrossan16.toml`) or `CONFIG=ardrossan16eco1` (the
+base after ECO 1, build folder `build/ardrossan16eco1`, sign-off configuration
+`signoff/ardrossan16eco1.toml`). The ECO synthesizes a patched copy of the
+sources under its build folder and starts its layout from the base's final
+database, which its make call brings up to date first. Release 1.1 is built
+from its own commit, since the current base carries spares: check out eab8513
+and run `make CONFIG=ardrossan16 gds`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks that CI runs (the test command) |
-| `make signoff` | both lane counts from RTL to GDS, the whole sign-off run of each, their own checks, and the 8-lane netlist and DEF against release 1.0 (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | the three blocks from RTL to GDS, the whole sign-off run of each, their own checks, and `make release-unchanged` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make synth` | synthesis at SS |
 | `make detail` | layout flow through detailed placement |
-| `make gds` | layout flow through routing, fill and the GDS |
+| `make gds` | layout flow through routing, fill and the GDS (for ECO 1, the base's flow and then the ECO stage) |
 | `make power-estimate` | logic power at the workload of a placed layout, for the drop estimate |
-| `make handoff` | LEF, Liberty, netlist, SPEF and SDC views under the build folder's `handoff`, the pin list and the GDS check |
+| `make handoff` | LEF, Liberty, netlist, SPEF and SDC views under the build folder's `handoff`, the pin list, the GDS check, and at 16 lanes the spare map |
 | `make handoff-sdc-check` | each mode's hand-off SDC against sign-off's slack |
 | `make own-checks` | the project's own checks on the routed block (`own-checks-bad` feeds each a bad input) |
-| `make release-unchanged` | the 8-lane netlist and final DEF against release 1.0's hashes |
+| `make release-unchanged` | the 8-lane netlist and final DEF against release 1.0's hashes, and the 16-lane base's synthesized netlist against release 1.1's |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF of every mode, from the sign-off's parasitics |
 | `make case-bench` | the variance case through the case testbench (`case-bench-bad`, `case-bench-mutant`: its bad cases) |
+| `make spare-map` | the spare map of a 16-lane block from its final DEF |
+| `make spare-check` | the spare cells of the final DEF against the map and the reach (`spare-check-placed` on the stitched placement, `spare-check-bad` its bad case) |
+| `make eco-case-bench` | with `CONFIG=ardrossan16eco1`, every case including `edge_var` on the patched sources (`eco-case-bench-bad`, `eco-case-bench-ungated`: its bad cases) |
+| `make new-paths` | the worst paths through the nets of an ECO at SS and FF, from the sign-off's parasitics |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (undecided, outside CI) |
 
 CI runs these checks on every landing:
@@ -134,19 +198,27 @@ CI runs these checks on every landing:
   mutants, synthesis, the flow through detailed placement with its
   constraint and floorplan checks, equivalence of the stitched netlist, the
   early sign-off run, and the scan shift and four-state checks
-- at 16 lanes: synthesis, the flow through scan stitching, the floorplan
-  check, the sign-off command's lock, design and bench, and the early
-  sign-off run
+- for ECO 1: the patched copy of the sources, its case benches with the
+  locked cases, the variance case and `edge_var`, and their bad cases (a
+  changed record, late CONTROL writes and the RTL without the gate)
+- at 16 lanes: synthesis of the base, its flow through global placement,
+  spare insertion and scan stitching, the floorplan check, the spare check on
+  the placed base, the sign-off command's lock, design and bench of the base
+  and of ECO 1 (the patched bench, which replays `edge_var`), and the early
+  sign-off run of the base
 
-Routing, the whole sign-off runs, the own checks on the routed layouts and
-the hand-off run only in `make signoff` and `make handoff`.
+The layout of every block from there to the GDS, the ECO stage included, the
+whole sign-off runs of the three blocks, the own checks on the routed layouts
+(the spare check among them) and the hand-off run only in `make signoff` and
+`make handoff`.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): function, floorplan, clocking and budgets, with the derivative in section 10
-- [doc/interface.rst](doc/interface.rst): ports, packets, registers, reset, self-test and capture mode
+- [doc/specification.rst](doc/specification.rst): function, floorplan, clocking and budgets, with the derivative in section 10 and spare cells and ECO 1 in section 11
+- [doc/interface.rst](doc/interface.rst): ports, packets, registers (CONTROL of ECO 1 among them), reset, self-test and capture mode
 - [doc/integration.rst](doc/integration.rst), [doc/integration16.rst](doc/integration16.rst): notes for the pipe integrator with the MBIST group map, at each lane count
 - [doc/pin_list.rst](doc/pin_list.rst), [doc/pin_list16.rst](doc/pin_list16.rst): every port bit with its pin, budget and role at each lane count (generated)
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 and 1.1
+- [doc/spare_map16.csv](doc/spare_map16.csv), [doc/spare_map16eco1.csv](doc/spare_map16eco1.csv): the spare cells of the 16-lane base and of ECO 1 (generated)
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0, 1.1 and 1.2
 - [runs/](runs/): the runs table and the record of each run that decided something
