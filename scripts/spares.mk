@@ -77,3 +77,14 @@ endif
 handoff-spare-map:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(SPARE_MAP) $(HANDOFF_DIR)/spare_map.csv
+
+# ---------------------------------------------------------------- picture
+
+# Die, macros and spares, the spares that an ECO uses in red
+SPARE_PICTURE ?= $(patsubst doc/spare_map%.csv,doc/spares%.png,$(SPARE_MAP))
+GDS_PYTHON    ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: spare-picture
+spare-picture:
+	$(GDS_PYTHON) scripts/spare_picture.py --def $(FLOW_DIR)/final.def --map $(SPARE_MAP) \
+	    --lef $(SPARE_MACROS:%=$(SPARE_KIT)/lef/%.lef) --out $(SPARE_PICTURE)

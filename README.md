@@ -17,7 +17,10 @@ at release 1.0.
 ![Routed layout, 8 lanes](doc/layout.png)
 
 The routed derivative of release 1.1 is pictured in
-[doc/layout16.png](doc/layout16.png).
+[doc/layout16.png](doc/layout16.png), and the spare cells of release 1.2 over
+its floorplan, those that ECO 1 uses in red, in
+[doc/spares16eco1.png](doc/spares16eco1.png) (`make CONFIG=ardrossan16eco1
+spare-picture`).
 
 ## Targets and results
 
