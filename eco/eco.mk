@@ -34,6 +34,8 @@ include eco/bench.mk
 # The ECO's layout starts from the base's final database, which the base's
 # own make call brings up to date first. The patch netlist comes from the
 # synthesis rule of the make include, mapped onto the spare masters alone.
+# The synthesis of the patched copy comes first too: sign-off compares the
+# routed netlist with it, and its SDC is the stage's.
 ifneq ($(ECO_BASE),)
 
 ECO_WORK  = $(BUILD)/eco
@@ -47,7 +49,7 @@ $(ECO_EDITS) $(ECO_TABLE) &: $(ECO_PATCH_NETLIST) eco/map_patch.py eco/bindings.
 	$(PYTHON) eco/map_patch.py --patch $(ECO_PATCH_NETLIST) --def $(ECO_BASE)/final.def \
 	    --bindings eco/bindings.txt --edits $(ECO_EDITS) --table $(ECO_TABLE)
 
-$(FLOW_DIR)/final.stamp: $(ECO_EDITS) $(ECO_BASE)/final.odb $(LIB_SLOW) $(LIB_FAST) FORCE
+$(FLOW_DIR)/final.stamp: $(ECO_EDITS) $(ECO_BASE)/final.odb $(SYNTH_NETLIST) $(SYNTH_SDC) $(LIB_SLOW) $(LIB_FAST) FORCE
 	@mkdir -p $(LOGS)
 	@$(STAMP) $@ $(BACKEND_COMMON) eco/eco1.tcl $(ECO_EDITS) $(ECO_BASE)/final.odb
 
