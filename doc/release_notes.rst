@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release_notes.rst
-.. Releases 1.0 and 1.1 of Ardrossan-MD
+.. Releases 1.0, 1.1 and 1.2 of Ardrossan-MD
 .. ============================================================================
 
 ============================
@@ -18,7 +18,10 @@ records east. It builds the reference MV list of the next superblock and sends
 it west. The block is one flat level in ASAP7 at 1.0 GHz with 17 SRAM macros,
 memory self-test over all of them and twelve scan chains. Release 1.0 has 8
 pixel lanes (sections 2 to 4). Release 1.1 adds the derivative at 16 lanes,
-which carries two 4K60 streams or one 8K30 stream (section 5).
+which carries two 4K60 streams or one 8K30 stream (section 5). Release 1.2
+lays the derivative out again with spare cells and delivers it after metal
+ECO 1, which adds register CONTROL (section 6). The 8-lane block stays at
+release 1.0.
 
 2 Delivery of 1.0
 =================
@@ -229,4 +232,185 @@ ceiling of 100,000.
   as at 8 lanes.
 * The worst setup path at SS (+54.2 ps) runs through the lane reduction, and
   the worst hold path at FF (+12.1 ps) is the ``in_side[10]`` input register.
+* signoff/pending holds no row.
+
+6 Release 1.2
+=============
+
+6.1 Changes against 1.1
+-----------------------
+
+Release 1.2 changes the 16-lane block alone, in two steps. Its base,
+``ardrossan16``, is the synthesized netlist of release 1.1, equal to it byte
+for byte, laid out again in the same die with spare cells. ``ardrossan16eco1``
+is that base after metal ECO 1, which adds register CONTROL (address 0x006,
+bit 0 EDGE_VAR_OFF) and changes wiring alone. The 8-lane block keeps the
+netlist and final DEF of release 1.0. The changes are as follows.
+
+* Spare cells: the base carries 86 clusters of 12 cells (two NAND2x1, two
+  NOR2x1, two INVx1, AOI22x1, OAI22x1, AO22x1, BUFx2, an SDFHx1 scan flop and
+  TIELOx1), 1,032 cells or 1.3% of its 79,617 standard cells, with fill, decap
+  and tap cells excluded. 77 clusters stand on a staggered grid of 34.22 um by
+  17.11 um and 9 are added for reach, so no row point lies farther than
+  18.7 um from a cluster's center, against a reach of 20 um. The clusters are
+  created after global placement and before the chains are stitched, and are
+  locked once legal (specification, section 11.1). ``make CONFIG=ardrossan16
+  spare-map`` writes the spare map from the base's final DEF.
+* CONTROL: with EDGE_VAR_OFF set, a square whose edge set the frame limits is
+  decided by cost among that edge set (interface document, section 4.1).
+  Before ECO 1 the address is unlisted and reads 0, so software can tell the
+  layouts apart (integration notes at 16 lanes, section 10.2).
+* ECO sources: the changes to the RTL, model, case generator and testbench
+  are patches, which make applies to a copy under
+  ``build/ardrossan16eco1/src``, so the base keeps its sources. The new case
+  ``edge_var`` holds edge squares of 4,320-, 2,160- and 1,080-line frames, and
+  writes to CONTROL between superblocks of one stream.
+* Patch and mapping: the patch logic restates the RTL patch at the base
+  netlist's registers. Synthesis maps it onto the spare masters alone, to 65
+  cells (5 flops, 22 INVx1, 14 NAND2x1, 14 NOR2x1, 5 OAI22x1, 3 AO22x1 and
+  2 AOI22x1), and a mapping script binds each to the nearest free spare, at
+  most 32 um from its target. The ECO stage moves five D pins onto the
+  patch's outputs, adds 60 nets and routes the touched nets again from the
+  base's final database, globally and in detail, in under a minute.
+* Frozen sign-off: the sign-off configuration ``signoff/ardrossan16eco1.toml``
+  holds the base layers, pins, outline and clock tree to those of the base's
+  final layout, with goals of no cell added, removed, moved or resized. Its
+  equivalence check compares the ECO'd routed netlist with the patched RTL,
+  the spare flops matched.
+* Spare check: ``make CONFIG=ardrossan16 spare-check`` compares every cluster
+  of the committed map, with its cells, against the final DEF and measures
+  the reach. Its bad case, ``spare-check-bad``, removes the cluster nearest a
+  core corner and must fail on both (design review, row E6).
+  ``spare-check-placed`` runs the same check on the stitched placement.
+* ECO case bench: ``make CONFIG=ardrossan16eco1 eco-case-bench`` replays the
+  locked cases, the variance case and ``edge_var`` on the patched sources.
+  Its bad cases are a changed record and late CONTROL writes
+  (``eco-case-bench-bad``), and the patched RTL without the gate, which must
+  fail ``edge_var`` while the locked cases pass (``eco-case-bench-ungated``).
+  The ECO's sign-off replays ``edge_var`` as an extra bench, and its
+  top-level bench replays it after the edges case.
+* New paths: ``make CONFIG=ardrossan16eco1 new-paths`` lists the worst
+  paths through the ECO's nets at SS and FF from sign-off's parasitics.
+* ``make release-unchanged`` also holds the base's synthesized netlist to
+  release 1.1's hash, and ``make signoff`` builds and signs off all three
+  blocks.
+* Documents: specification section 11, interface document section 4.1,
+  integration notes at 16 lanes section 10, design review rows E1 to E6, and
+  the spare maps ``doc/spare_map16.csv`` (base) and
+  ``doc/spare_map16eco1.csv`` (after ECO 1).
+
+6.2 Delivery of 1.2
+-------------------
+
+Release 1.2 is the layout of ``ardrossan16eco1`` at commit 94f1c87, which
+builds the same files as 0a060ce from a clean checkout. ``make handoff CONFIG=ardrossan16eco1`` builds the views
+of section 2 under ``build/ardrossan16eco1/handoff``, with *Ardrossan-MD pin
+list at 16 lanes*, the notes and group map of *Ardrossan-MD integration notes
+at 16 lanes*, and the spare map as ``spare_map.csv``, which marks the 65
+cells of ECO 1 as used. The base is not delivered as a block of its own. Its
+layout is the base layers of the delivered block, which sign-off's frozen
+check holds to the base's final layout. Of the 1,032 spare cells, 967 are
+left for later changes, 81 flops among them.
+
+6.3 Masks changed by ECO 1
+--------------------------
+
+ECO 1 adds 60 nets, and sign-off's frozen check counts 116 rerouted nets. The
+router routes signals on M2 to M7 and reaches M1 only at cell pins, and the
+rerouted nets use M1 to M7 and the vias VIA12 to VIA67. ECO 1 therefore
+changes the masks below, which are every signal metal and via mask of the
+block.
+
+========================  ===============
+Masks                     ECO 1
+========================  ===============
+M1 to M7                  changed
+V1 to V6                  changed
+Base layers below M1      unchanged
+========================  ===============
+
+The run record *ECO 1 release* lists the rerouted nets.
+
+6.4 Measured figures of 1.2
+---------------------------
+
+Each block of release 1.2 was signed off by the sign-off command with
+``--release``, on the layouts that commit 0a060ce builds. The base run (run record
+``base16_release``) took ``signoff/ardrossan16.toml`` and ended SIGNOFF PASS
+with 29 checks passed. The ECO run (run record *ECO 1 release*, run
+``eco1_release``) took ``signoff/ardrossan16eco1.toml`` and ended
+SIGNOFF PASS with 30 checks passed, the frozen check among them. The table gives their figures beside release 1.1's.
+
+==================================  =====================  ===============  =================  ========================
+Target                              Specification          1.1              1.2 base           1.2 ECO 1
+==================================  =====================  ===============  =================  ========================
+Setup at SS, every mode             0 ps                   +54.2 ps         +57.2 ps           +57.2 ps
+Hold at FF, every mode              0 ps                   +12.1 ps         +12.2 ps           +12.2 ps
+Setup at SS, paths of ECO 1         0 ps                                                       +103.4 ps
+Hold at FF, paths of ECO 1          0 ps                                                       +35.2 ps
+Clock skew, SS                      sign-off clocks check  37.9 ps          27.4 ps            27.4 ps
+Mean clock arrival, SS              none                   250.4 ps         271.9 ps           271.9 ps
+Superblock interval at 16 lanes     3,400 cycles           3,330            3,330              3,330
+Decision latency                    96 cycles              48               48                 48
+List loop                           40 cycles              8                8                  8
+Self-test                           16,000 cycles          2,572            2,572              2,572
+Synthesized cells                   limit 100,000          63,615           63,615             63,714
+Placed cells                        none                   78,302           79,617             79,617
+Utilization after macros and halos  54%, within 1 point    54.24% placed    54.77% placed      54.77% (base placement)
+Outline (um)                        38,670 um2             278.10 x 139.05  278.10 x 139.05    278.10 x 139.05
+Scan, flops a chain                 12 chains within 5%    1,558 or 1,559   1,565 or 1,566     1,565 or 1,566
+Static IR drop                      2% per rail            1.54%            1.60%              1.60%
+Power at the workload               none                   112.1 mW         113.4 mW           113.4 mW
+Of which the clock                  none                   6.16 mW          7.24 mW            7.24 mW
+Coverage, lines / branches          90%                    99.9% / 99.7%    99.9% / 99.7%      100% / 99.8%
+Mutants at the release              26 of 30               27 of 30         27 of 30           27 of 30
+==================================  =====================  ===============  =================  ========================
+
+The 86 spare flops are further clock sinks, spread evenly over the whole
+core, so the base's tree arrives 21.5 ps later at SS than release 1.1's. Its
+power at the workload rose by 1.3 mW, 1.08 mW of it in the clock. The chains
+of the base differ by one flop at most (0.06%). The ECO's new paths, timed on
+sign-off's parasitics by ``make new-paths``, keep +103.4 ps of setup at SS and
++35.2 ps of hold at FF. The mutation draw of the ECO's release run catches 27
+of 30 with the design's own testbench, as the base's does, and its recorded
+run catches 28 with the case testbench too.
+
+6.5 Building each block
+-----------------------
+
+Every block of the repository is built from a clean checkout as follows. The
+ECO starts from the base's final database, so its make call brings the base
+up to date first.
+
+.. code-block:: text
+
+   make gds timing                          # 8 lanes, build
+   make CONFIG=ardrossan16 gds timing       # base, build/ardrossan16
+   make CONFIG=ardrossan16eco1 gds          # base, then ECO 1, build/ardrossan16eco1
+   make CONFIG=ardrossan16eco1 handoff      # delivered views and spare map
+   make signoff                             # all three, sign-off and own checks
+
+``make signoff`` builds ``ardrossan``, ``ardrossan16`` and
+``ardrossan16eco1`` from the RTL to the GDS, runs the whole sign-off and the
+own checks of each, and then ``make release-unchanged``. From a fresh clone
+it takes about two hours for the 8-lane block and the base (124 minutes at
+eight sign-off threads) and 40 minutes more for the ECO'd block (at twelve).
+
+Release 1.1 stays buildable from its own commit, since the current base of
+``ardrossan16`` carries spare cells. In a clone of the repository, check out
+commit eab8513 and run ``make CONFIG=ardrossan16 gds``. Its synthesized
+netlist is the one that the current base also uses.
+
+6.6 Known limits of 1.2
+-----------------------
+
+* The 8-lane block has no spare cells.
+* The limits of release 1.1 on the macros still stand. Their timing views
+  are typical only, with a 10% derate, so every figure on a path to or from a
+  macro is an estimate, and they are black boxes in the GDS.
+* ECO 1 changes every signal metal and via mask, M1 to M7 and V1 to V6,
+  because the router was not held to the upper layers for the ECO's nets.
+* The patch logic restates the RTL patch at the base netlist's registers,
+  and equivalence of the ECO'd routed netlist with the patched RTL proves the
+  two equal. It is not cut out of a netlist synthesized from the patched RTL.
 * signoff/pending holds no row.

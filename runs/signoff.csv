@@ -24,19 +24,19 @@ ardrossan16,bench_lanes,16
 ardrossan16,bench_list_latency_cycles,8
 ardrossan16,bench_mbist_cycles,2572
 ardrossan16,bench_superblock_cycles,3330
-ardrossan16,cell_area_um2,12883.7
+ardrossan16,cell_area_um2,13108.4
 ardrossan16,core_area_um2,37477.7
 ardrossan16,die_area_um2,38669.8
 ardrossan16,excepted_endpoints,0
 ardrossan16,exceptions,1
-ardrossan16,hold_slack_ns,0.012056
+ardrossan16,hold_slack_ns,0.012197
 ardrossan16,period_ns,1
-ardrossan16,power_mw,112.098
-ardrossan16,setup_slack_ns,0.054191
+ardrossan16,power_mw,113.439
+ardrossan16,setup_slack_ns,0.057241
 ardrossan16,superblock_interval_excess_cycles,-70
 ardrossan16,synth_cells,63615
-ardrossan16,timed_endpoints,149624
-ardrossan16,wire_length_um,589640
+ardrossan16,timed_endpoints,149962
+ardrossan16,wire_length_um,590189
 ardrossan16eco1,bench_cycles,22231
 ardrossan16eco1,bench_decision_latency_cycles,48
 ardrossan16eco1,bench_lanes,16

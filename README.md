@@ -122,9 +122,14 @@ cases, the patch logic synthesized onto the spare masters alone (65 cells, 5
 flops), its mapping onto the nearest free spares, the incremental routing from
 the base, the sign-off of both blocks with the ECO's frozen check and
 equivalence, and the hand-off of the ECO'd block with its spare map. Review
-rows E1 to E6 have their results. [signoff/pending](signoff/pending) holds no
-row. The figures in this README come from commit 0a060ce (release
-1.2), eab8513 (release 1.1) and 41c0d71 (8 lanes).
+rows E1 to E6 have their results. `make signoff` in a fresh clone signed off
+the 8-lane block and the base with every own check (commit 0a060ce) and
+stopped at the ECO's layout on a missing dependency on the ECO's synthesis;
+after the fix (commit 94f1c87) the same clone signed off the ECO'd block with every own check, SIGNOFF PASS
+([runs/eco1_release.rst](runs/eco1_release.rst), section 6).
+[signoff/pending](signoff/pending) holds no row. The figures in this README
+come from the layouts of commit 0a060ce (release 1.2; 94f1c87 builds the
+same), eab8513 (release 1.1) and 41c0d71 (8 lanes).
 
 Open or left as it is:
 
