@@ -26,13 +26,16 @@ KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_DIR     := $(BUILD)/lib
 
 # Flops and clock gates are RVT; the logic may take further thresholds.
+# Synthesis maps onto SYNTH_VTS, and the layout's repairs may also use the
+# rest of LOGIC_VTS.
 LOGIC_VTS   ?= RVT LVT
+SYNTH_VTS   ?= $(LOGIC_VTS)
 LOGIC_GROUPS = AO:211120 OA:211120 SIMPLE:211120 INVBUF:220122
 MACROS       = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 
 lib_group    = $(word 1,$(subst :, ,$(1)))
 lib_date     = $(word 2,$(subst :, ,$(1)))
-logic_libs   = $(foreach vt,$(LOGIC_VTS),$(foreach group,$(LOGIC_GROUPS),\
+logic_libs   = $(foreach vt,$(or $(2),$(LOGIC_VTS)),$(foreach group,$(LOGIC_GROUPS),\
                  $(LIB_DIR)/asap7sc7p5t_$(call lib_group,$(group))_$(vt)_$(1)_nldm_$(call lib_date,$(group)).lib))
 sequence_lib = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 MACRO_LIBS   = $(MACROS:%=$(KIT_LIB_DIR)/%.lib)
@@ -41,6 +44,7 @@ MACRO_LIBS   = $(MACROS:%=$(KIT_LIB_DIR)/%.lib)
 LIB_SLOW    = $(call sequence_lib,SS) $(call logic_libs,SS) $(MACRO_LIBS)
 LIB_TYPICAL = $(call sequence_lib,TT) $(call logic_libs,TT) $(MACRO_LIBS)
 LIB_FAST    = $(call sequence_lib,FF) $(call logic_libs,FF) $(MACRO_LIBS)
+LIB_SYNTH   = $(call sequence_lib,SS) $(call logic_libs,SS,$(SYNTH_VTS)) $(MACRO_LIBS)
 
 # The kit's own list, then every flop without a scan twin and the latches.
 KIT_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
@@ -65,11 +69,11 @@ SYNTH_LOG     = $(SYNTH_DIR)/synth.log
 
 # The SDC is copied as it stands: without a mode variable it gives the merged
 # mode, which the layout flow times too.
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_SLOW)
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_SYNTH)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	env -u SIGNOFF_MODE -u SDC_MODE \
-	  SYNTH_TOP=$(TOP) SYNTH_RESET=$(RESET) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(LIB_SLOW)" \
+	  SYNTH_TOP=$(TOP) SYNTH_RESET=$(RESET) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(LIB_SYNTH)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SDC_FILE) SYNTH_OUT=$(SYNTH_DIR) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_DEFINES="$(RTL_DEFINES)" \
 	  $(GATESYN) tools/synth.tcl > $(SYNTH_LOG) 2>&1 || { tail -n 40 $(SYNTH_LOG); exit 1; }
