@@ -7,8 +7,9 @@
 
 # CONFIG selects the block: ardrossan (8 lanes, release 1.0), ardrossan16,
 # the 16-lane derivative, which builds under build/ardrossan16 with its own
-# define, layout settings and picture, or ardrossan16eco1, the derivative
-# after metal ECO 1 (eco/).
+# define, layout settings and picture, ardrossan16eco1, the derivative after
+# metal ECO 1 (eco/), or ardrossan16_1100, the 1.1 GHz grade of the
+# derivative, built from ECO 1's patched copy in an outline of its own.
 CONFIG ?= ardrossan
 
 # Plain assignments, since a parent make of the other lane count exports
@@ -34,8 +35,19 @@ FLOW_SETTINGS_VARIANT = flow/settings16.tcl
 PICTURE               = doc/layout16eco1.png
 FROZEN_DIE            = 278.100x139.050
 ECO_BASE              = build/ardrossan16/flow
+else ifeq ($(CONFIG),ardrossan16_1100)
+BUILD                 = build/ardrossan16_1100
+RTL_DEFINES           = ARDROSSAN_LANES=16
+FLOW_SETTINGS_VARIANT = flow/settings16_1100.tcl
+FLOW_SETTINGS_SOURCED = flow/settings16.tcl
+PICTURE               = doc/layout16_1100.png
+FROZEN_DIE            = 279.720x139.860
+ECO_BASE              =
+SDC_FILE              = constraints/ardrossan16_1100.sdc
+LOGIC_VTS             = RVT LVT SLVT
+SYNTH_VTS             = RVT LVT
 else
-$(error CONFIG is ardrossan, ardrossan16 or ardrossan16eco1, not $(CONFIG))
+$(error CONFIG is ardrossan, ardrossan16, ardrossan16eco1 or ardrossan16_1100, not $(CONFIG))
 endif
 
 # Metal ECO 1 synthesizes the patched copy of the RTL and starts its layout
@@ -45,9 +57,14 @@ ifneq ($(ECO_BASE),)
 RTL_FILES = $(addprefix build/ardrossan16eco1/src/,$(ECO_RTL_NAMES))
 endif
 
+# The 1.1 GHz grade synthesizes ECO 1's copy with patches of its own
+ifeq ($(CONFIG),ardrossan16_1100)
+RTL_FILES = $(addprefix build/ardrossan16_1100/src/,$(ECO_RTL_NAMES))
+endif
+
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 SIGNOFF_DIR    = build/signoff/$(CONFIG)
-FLOW_SETTINGS  = flow/settings.tcl $(FLOW_SETTINGS_VARIANT)
+FLOW_SETTINGS  = flow/settings.tcl $(FLOW_SETTINGS_SOURCED) $(FLOW_SETTINGS_VARIANT)
 export RTL_DEFINES FLOW_SETTINGS_VARIANT
 
 # Tool commands and the synthesized netlist and SDC
@@ -121,6 +138,14 @@ $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl
 	    $(PYTHON) scripts/count_cells.py --liberty $(filter %.lib,$(FLOW_LIBERTY)) -- $(FLOW_DIR)/6_detail.v | tee $(FLOW_DIR)/reports/count_cells.txt; fi
 	@cat $@
 
+# Ten worst func paths of the placed design and the paths of the ports that
+# have no register at their pin
+.PHONY: trial-report
+trial-report: $(FLOW_DIR)/6_detail.odb flow/report_trial.tcl
+	@$(call layout,flow/report_trial.tcl) || { tail -n 30 $(LOGS)/report_trial.log; exit 1; }
+	@grep -E "slack|^Endpoint" $(FLOW_DIR)/reports/trial_worst_func.rpt | paste - - | head -n 10
+	@cat $(FLOW_DIR)/reports/trial_ports_func.rpt
+
 check-constraints: $(FLOW_DIR)/6_detail.odb
 	@$(call layout,flow/check_constraints.tcl) \
 	    || { grep -E "^(ERROR|FAIL|Warning)" $(LOGS)/check_constraints.log; exit 1; }
@@ -169,6 +194,9 @@ include scripts/spares.mk
 # Patched sources and layout of metal ECO 1
 include eco/eco.mk
 
+# Patched sources of the 1.1 GHz grade
+include grade1100/grade.mk
+
 # Proofs that the surviving mutants change no port
 MUTANT_PROOFS_MK ?= tools/mutant_proofs.mk
 include $(MUTANT_PROOFS_MK)
@@ -187,13 +215,13 @@ cases:
 
 FORCE:
 
-# Whole sign-off of the three blocks (8 lanes, the 16-lane base and the base
-# after ECO 1): each from RTL to GDS, the whole sign-off run on it, then the
-# project's own checks. Every part runs even when an earlier one fails.
-# SIGNOFF_FLAGS takes --record or --release.
+# Whole sign-off of the four blocks (8 lanes, the 16-lane base, the base
+# after ECO 1 and the 1.1 GHz grade): each from RTL to GDS, the whole sign-off
+# run on it, then the project's own checks. Every part runs even when an
+# earlier one fails. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS ?= ardrossan ardrossan16 ardrossan16eco1
+SIGNOFF_CONFIGS ?= ardrossan ardrossan16 ardrossan16eco1 ardrossan16_1100
 
 .PHONY: signoff-config release-unchanged release-unchanged-bad
 
@@ -212,11 +240,12 @@ signoff-config: gds $(if $(ECO_BASE),,timing)
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The 8-lane netlist and final DEF against release 1.0's, and the 16-lane
-# base's synthesized netlist against release 1.1's, by SHA-256. The bad case
+# The 8-lane netlist and final DEF against release 1.0's, the 16-lane base's
+# synthesized netlist against release 1.1's, and the final DEFs of the base
+# and of the ECO'd block against release 1.2's, by SHA-256. The bad case
 # compares a copy of the DEF with one line changed, which must fail.
 RELEASE_HASHES ?= runs/release_1_0.sha256
-BASE_HASHES    ?= runs/release_1_1.sha256
+BASE_HASHES    ?= runs/release_1_1.sha256 runs/release_1_2.sha256
 
 release-unchanged:
 	sha256sum --check $(RELEASE_HASHES) $(BASE_HASHES)

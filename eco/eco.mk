@@ -70,6 +70,11 @@ REPAIRED_DEF = $(ECO_BASE)/6_detail.def
 FLOW_SUMMARY = $(ECO_BASE)/reports/summary.txt
 SPARE_MAP    = doc/spare_map16eco1.csv
 
+# edge_var runs on the patched copy besides the variance case; its bad case
+# is a changed record of edge_var
+OWN_CHECKS     += case-bench-edge-var
+OWN_CHECKS_BAD += eco-case-bench-bad
+
 own-checks own-checks-bad: $(ECO_SRC)/.stamp
 
 endif

@@ -299,9 +299,20 @@ proc plan_floorplan {cell_total} {
             incr taps [llength [tap_positions {*}$piece]]
         }
     }
+
+    # Spare clusters of the staggered grid over this core, where the settings
+    # count them into the outline
+    set spares 0
+    if {$::outline_counts_spares} {
+        set columns [expr {max(1, round($core_width / $::spare_pitch_x))}]
+        set lines [expr {max(1, round($core_height / $::spare_pitch_y))}]
+        for {set line 0} {$line <= $lines} {incr line} {
+            incr spares [expr {($line % 2) ? $columns : $columns + 1}]
+        }
+    }
     return [dict create core [list $core_x0 $core_y0 $core_x1 $core_y1] \
         placements $placements channels $channel_widths west_strip $west_strip \
-        east_strip [expr {$core_x1 - $x}] taps $taps channel_scale $scale]
+        east_strip [expr {$core_x1 - $x}] taps $taps spares $spares channel_scale $scale]
 }
 
 proc port_names {patterns} {
@@ -320,14 +331,34 @@ proc port_names {patterns} {
 set west_pin_count [llength [port_names $west_pins]]
 set east_pin_count [llength [port_names $east_pins]]
 
-# The tap count follows the outline, so the plan is repeated until it settles
+# Spare clusters count into the outline only where the settings ask
+if {![info exists outline_counts_spares]} {
+    set outline_counts_spares 0
+}
+set spare_cluster_area 0.0
+if {$outline_counts_spares} {
+    foreach {name cell} $spare_cluster_cells {
+        set spare_cluster_area [expr {$spare_cluster_area + [master_area [[ord::get_db] findMaster $cell]]}]
+    }
+    foreach cell [list $spare_flop_cell $spare_tie_cell] {
+        set spare_cluster_area [expr {$spare_cluster_area + [master_area [[ord::get_db] findMaster $cell]]}]
+    }
+}
+
+# The tap and spare counts follow the outline, so the plan is repeated until
+# they settle
 set tap_estimate 0
+set spare_estimate 0
 for {set pass 0} {$pass < 4} {incr pass} {
-    set plan [plan_floorplan [expr {$cell_area + $tap_estimate * $tap_area}]]
-    if {[dict get $plan taps] == $tap_estimate} {
+    set plan [plan_floorplan [expr {$cell_area + $tap_estimate * $tap_area + $spare_estimate * $spare_cluster_area}]]
+    if {[dict get $plan taps] == $tap_estimate && [dict get $plan spares] == $spare_estimate} {
         break
     }
     set tap_estimate [dict get $plan taps]
+    set spare_estimate [dict get $plan spares]
+}
+if {$outline_counts_spares} {
+    note [format "Spare clusters counted: %d of %.2f um2" $spare_estimate $spare_cluster_area]
 }
 
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1

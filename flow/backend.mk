@@ -17,7 +17,7 @@ export FLOW_LIBERTY_TYPICAL = $(LIB_TYPICAL)
 export HANDOFF_DIR
 
 KIT_DIR        = $(FLOW_HOME)/platforms/asap7
-BACKEND_COMMON = flow/settings.tcl $(FLOW_SETTINGS_VARIANT) flow/settings_backend.tcl flow/run.tcl $(FLOW_SDC)
+BACKEND_COMMON = flow/settings.tcl $(FLOW_SETTINGS_SOURCED) $(FLOW_SETTINGS_VARIANT) flow/settings_backend.tcl flow/run.tcl $(FLOW_SDC)
 
 backend_run = FLOW_SCRIPT=$(1) $(PNR) flow/run.tcl < /dev/null > $(LOGS)/$(2).log 2>&1 \
     || { tail -n 30 $(LOGS)/$(2).log; echo "$(2) failed, log in $(LOGS)/$(2).log"; exit 1; }

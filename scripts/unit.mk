@@ -11,7 +11,7 @@ UNIT_MUTANT_DIR  = $(CHECK_DIR)/unit_mutant
 # repository, or the patched copy of an ECO
 CHECK_ROOT      ?= .
 
-.PHONY: unit-front unit-front-mutant case-bench case-bench-bad case-bench-mutant
+.PHONY: unit-front unit-front-mutant case-bench case-bench-bad case-bench-mutant case-bench-edge-var
 
 unit-front:
 	cd $(CHECK_ROOT) && sh tests/unit/front/run.sh $(UNIT_LANES)
@@ -35,6 +35,11 @@ case-bench case-bench-bad case-bench-mutant: SIM_THREADS = 2
 
 case-bench:
 	cd $(CHECK_ROOT) && sh tests/bench/run.sh $(UNIT_LANES) variance "$(SIM_RTL_CMD)"
+
+# The case of ECO 1, on a patched copy that carries CONTROL
+case-bench-edge-var: SIM_THREADS = 2
+case-bench-edge-var:
+	cd $(CHECK_ROOT) && sh tests/bench/run.sh $(UNIT_LANES) edge_var "$(SIM_RTL_CMD)"
 
 case-bench-bad:
 	@rm -rf $(CASE_BENCH_BAD_DIR) && mkdir -p $(CASE_BENCH_BAD_DIR)/tests/cases
