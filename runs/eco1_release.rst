@@ -121,10 +121,23 @@ synthesized patched RTL matched the spare flops without an entry under
    registers | 18782 of 18782 registers' next states proved equal to the synthesised netlist
    clocks    | 18703 of 18703 registers' clocks and edges proved equal to the synthesised netlist
 
-So eqcheck was not needed for the spare flops.
+So no further equivalence proof was needed for the spare flops.
 
 It counts 116 nets rerouted, against the 114 whose wires the ECO stage
-destroyed. Which two further nets it counts was not traced.
+destroyed.
+
+The two further nets are ``_013804_`` and ``_026037_``. The ECO did not touch
+them, and their connections are unchanged. The router's first pass reported 5
+violations (4 M2 metal spacing, 1 V3 cut spacing), and its second pass cleared
+them by moving short pieces of these two neighbours away from the new wiring
+of two tapped nets. The new V3 of ``_003431_`` (which gained
+``spare_78_nand2_1`` input A) lay 30 nm from a V3 of ``_013804_`` (34 nm is
+the rule), and the new M2 of ``_003428_`` (which gained ``spare_77_nor2_1``
+input B) at pin C of ``_087038_`` lay 26 nm end to end from the M2 of
+``_026037_`` at pin B of the same cell (31 nm is the rule). These were found
+by running the frozen check alone, which again counted 116
+(``signoff run signoff/ardrossan16eco1.toml --only frozen -j 2``), and
+comparing the NETS sections of the two final DEFs net by net.
 
 4 New paths and slack against the base
 ======================================
