@@ -28,11 +28,12 @@ def drop_modules(text, names):
 
 
 def cell_model_files(kit_dir, project_models, work_dir):
-    """Kit models for RVT cells, with LVT twins made by renaming.
+    """Kit models for RVT cells, with LVT and SLVT twins made by renaming.
 
-    The kit ships models of RVT cells only. Each file is copied once more with
-    the _L suffix for the LVT cells, which have the same function. Modules
-    that the project models itself (the clock gate) are cut out of the copies."""
+    The kit ships models of RVT cells only. Each file is copied once with the
+    _L suffix and once with _SL for the LVT and SLVT cells, which have the same
+    function. Modules that the project models itself (the clock gate) are cut
+    out of the copies."""
     kit_dir = Path(kit_dir)
     work_dir = Path(work_dir)
     work_dir.mkdir(parents=True, exist_ok=True)
@@ -46,10 +47,9 @@ def cell_model_files(kit_dir, project_models, work_dir):
 
     files = []
     for path in kit_files:
-        text = path.read_text(errors="replace")
-        for suffix in ("R", "L"):
-            if suffix == "L":
-                text = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text)
+        original = path.read_text(errors="replace")
+        for suffix in ("R", "L", "SL"):
+            text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", original)
             overlap = set(MODULE_PATTERN.findall(text)) & own
             if suffix == "R" and not overlap:
                 files.append(path)

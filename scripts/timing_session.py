@@ -19,13 +19,17 @@ SESSION = ROOT / "scripts" / "timing_session.tcl"
 
 
 def signoff_inputs(script):
-    """Liberty files and SPEF that the sign-off's session of this corner read."""
+    """Liberty files, SPEF and SDC that the sign-off's session of this corner read."""
     text = Path(script).read_text()
     libraries = re.search(r"^set ::so::libs \[list (.*)\]$", text, re.M)
     spef = re.search(r'^set ::so::spef "(.*)"$', text, re.M)
-    if not libraries or not spef:
-        raise SystemExit(f"{script}: no Liberty list or SPEF")
-    return re.findall(r'"([^"]+)"', libraries.group(1)), spef.group(1)
+    constraints = re.search(r"^set ::so::sdc \[list (.*)\]$", text, re.M)
+    if not libraries or not spef or not constraints:
+        raise SystemExit(f"{script}: no Liberty list, SPEF or SDC")
+    sdc_files = re.findall(r'"([^"]+)"', constraints.group(1))
+    if not sdc_files:
+        raise SystemExit(f"{script}: empty SDC list")
+    return re.findall(r'"([^"]+)"', libraries.group(1)), spef.group(1), sdc_files
 
 
 def sha256(path):
@@ -74,7 +78,7 @@ def main():
     script = Path(args.signoff) / "timing" / args.mode / args.corner / "sta.tcl"
     if not script.is_file():
         raise SystemExit(f"no sign-off session for {args.mode} at {args.corner} ({script})")
-    libraries, spef = signoff_inputs(script)
+    libraries, spef, sdc_files = signoff_inputs(script)
 
     # a table from the same netlist, sign-off run and session script is kept
     out = Path(args.out)
@@ -92,7 +96,8 @@ def main():
     out.parent.mkdir(parents=True, exist_ok=True)
     partial = out.with_suffix(".part")
     environment = dict(os.environ, SESSION_ROOT=str(ROOT), SESSION_NETLIST=str(Path(args.netlist).resolve()),
-                       SESSION_LIBS="\n".join(libraries), SESSION_SPEF=spef, SESSION_MODE=args.mode,
+                       SESSION_LIBS="\n".join(libraries), SESSION_SPEF=spef,
+                       SESSION_SDC="\n".join(sdc_files), SESSION_MODE=args.mode,
                        SESSION_OUT=str(partial.resolve()),
                        SESSION_PATHS=str(out.with_suffix(".paths.rpt").resolve()))
     if args.worst:

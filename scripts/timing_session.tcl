@@ -53,7 +53,9 @@ set ::env(SIGNOFF_MODE) $mode
 set SIGNOFF_MODE $mode
 set here [pwd]
 cd $root
-source constraints/ardrossan.sdc
+foreach sdc [split $::env(SESSION_SDC) \n] {
+    source $sdc
+}
 cd $here
 foreach clock [all_clocks] {
     set_propagated_clock $clock
