@@ -132,20 +132,20 @@ The table gives both trials. Utilization at placement is the floorplan
 check's (stitched placement, spares and taps counted); after repair it is
 the flow report's.
 
-=========================================  ==============  ==============
-Figure                                     First trial     Second trial
-=========================================  ==============  ==============
-Worst setup slack, merged mode (ps)        -82.3           +37.5
-Worst setup slack, func mode (ps)          not read        +39.1
-TNS (ps)                                   -1,544.1        0
-Cells after repair                         71,746          71,939
-SLVT share after repair                    8.37%           7.24%
-Die (um)                                   279.18 x 139.59 279.72 x 139.86
-Utilization at placement                   not read        54.33%
-Utilization after repair                   56.01%          56.05%
-Macro pin slack, func (ps)                 335.3 in,       346.3 in,
-                                           511.6 out       504.1 out
-=========================================  ==============  ==============
+=========================================  ================  ================
+Figure                                     First trial       Second trial
+=========================================  ================  ================
+Worst setup slack, merged mode (ps)        -82.3             +37.5
+Worst setup slack, func mode (ps)          not read          +39.1
+TNS (ps)                                   -1,544.1          0
+Cells after repair                         71,746            71,939
+SLVT share after repair                    8.37%             7.24%
+Die (um)                                   279.18 x 139.59   279.72 x 139.86
+Utilization at placement                   not read          54.33%
+Utilization after repair                   56.01%            56.05%
+Macro pin slack, func (ps)                 335.3 in,         346.3 in,
+                                           511.6 out         504.1 out
+=========================================  ================  ================
 
 6 Not checked
 =============
