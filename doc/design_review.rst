@@ -17,7 +17,9 @@ covered by the test or run named. The status column gives the
 last result of that test or run, with the commit that gave it. Rows D1 to D5
 come from the same review of the 16-lane derivative (specification, section
 10), rows D6 and D7 from its closure, and rows E1 to E6 from the review of
-the plan for release 1.2 (specification, section 11).
+the plan for release 1.2 (specification, section 11), and rows F1 to F6
+from the review of the plan for the 1.1 GHz grade (specification,
+section 12).
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +275,84 @@ the plan for release 1.2 (specification, section 11).
      - passed: farthest row point 18.7 um of 20, 86 clusters as mapped; the
        bad case, without corner cluster 08, fails on the map and on the reach
        (32.8 um)
+
+   * - F1
+     - A fallback fired only at 5% of the period (45.5 ps) short could never
+       fire, since the base's paths are about 34 ps short at 909 ps and SLVT
+       only speeds them up. A trial at -15 ps would have had no next step,
+       and the variance paths (-30.8 ps) no remedy.
+     - serious
+     - The trial placement decides at 0 ps. Below it, each failing cone is
+       shortened in a patch of the grade's own, lane stage 2 first and then
+       the 16x16 variance partial products, with the interval and latencies
+       in cycles unchanged.
+     - The trial placement's worst paths in its record; the bench on the
+       grade's RTL and netlist.
+     - passed: first trial -82.3 ps in lane stage 2, which decided the
+       grade's patch; second trial met, func +39.1 ps (run trial16_1100);
+       bench 15 of 15 on the grade's RTL, gate simulation of its synthesized
+       and routed netlists (run signoff16_1100_first, 5e61643)
+   * - F2
+     - The base places at 54.77% with spares, and synthesis at 909 ps
+       upsizes, so a 1% growth would place at about 55.3%, outside the
+       floorplan check's tolerance. A die-area cap only bounds utilization
+       from below.
+     - serious
+     - The grade's own outline from its own area, with the spare clusters
+       of its grid counted as well as the taps, joining its limits at its
+       RTL freeze.
+     - ``make CONFIG=ardrossan16_1100 check-floorplan`` on the grade; the
+       die-area goal after the freeze.
+     - passed: the floorplan check holds the grade to its outline, 54.33%
+       at placement against 54%, die 279.72 x 139.86 um (run trial16_1100,
+       5e61643). Open: the die-area goal joins the grade's limits after its
+       RTL freeze
+   * - F3
+     - ``cand_ready`` and ``dec_ready`` drive their output registers' load
+       enables directly and ``mbist_fail`` comes from the collars' sticky
+       bits, so not every port is registered at its pin. At 909 ps these
+       keep 459, 509 and 509 ps less uncertainty.
+     - minor
+     - They are named in closure, and their slack is reported at the trial
+       and at sign-off.
+     - ``make CONFIG=ardrossan16_1100 trial-report``; the grade's sign-off
+       timing and its record.
+     - passed: trial cand_ready +39.1, dec_ready +69.0, mbist_fail
+       +267.8 ps; routed func at SS +64.8, +73.0, +267.6 ps and hold at FF
+       +20.3, +18.5, +44.0 ps (run signoff16_1100_first, 5e61643)
+   * - F4
+     - A hold rule for SLVT judged before the clock tree misses the hold
+       slack that useful skew takes on the same cones.
+     - minor
+     - Hold is judged and mended after the tree, with its latencies in
+       place, at SS and FF together.
+     - Sign-off hold at FF in every mode.
+     - passed: hold at FF +9.6 ps, worst of all modes, after the tree
+       (run signoff16_1100_first, 5e61643)
+   * - F5
+     - Denser straps would change supply pins and feed points kept from the
+       base, and M6 straps could take clock tracks.
+     - minor
+     - The grade's own supply pins and feed points, stated in its
+       integration notes; denser straps only where the drop estimate
+       reaches 1.8%, keeping the clock's tracks on M5 and M6.
+     - The sign-off drop check with its feed points; the drop estimate at
+       placement.
+     - passed: estimate 1.76% under 1.8%, so the grid was kept
+       (run ir_estimate16_1100); sign-off drop 1.68% VDD and 1.66% VSS with
+       78 feed points a rail (run signoff16_1100_first, 5e61643); supply
+       pins at the base's coordinates, stated in the integration notes
+   * - F6
+     - Release 1.1's layout is superseded and rebuilt only from its commit.
+     - minor
+     - Hashes of release 1.0's 8-lane netlist and final DEF, release 1.1's
+       16-lane netlist and release 1.2's final DEFs of the base and of the
+       ECO'd block, checked by ``make release-unchanged``, with its bad
+       case.
+     - ``make release-unchanged`` in the clean-checkout ``make signoff``.
+     - passed: ``make release-unchanged`` gave all five hashes at a
+       clean build of 1ba477b; ``release-unchanged-bad`` rejected a changed
+       DEF in a clean clone of eff1964
 
 2 Later cases
 =============

@@ -20,7 +20,8 @@ these notes come from the release run of version 1.1 recorded in
 *Ardrossan-MD release notes*, section 5, unless a section names another run.
 Release 1.2 delivers the block after metal ECO 1, whose views ``make handoff
 CONFIG=ardrossan16eco1`` builds under ``build/ardrossan16eco1/handoff``, with
-the spare map beside them. Section 10 gives what changes with it.
+the spare map beside them. Section 10 gives what changes with it, and section
+11 the 1.1 GHz grade at its RTL freeze, before its release.
 
 =========  ==================================  ===============  ====================================
 View       File under ``handoff``              Make target      Content
@@ -352,3 +353,71 @@ M1 to M7                  changed
 V1 to V6                  changed
 Base layers below M1      unchanged
 ========================  ===============
+
+11 The 1.1 GHz grade
+====================
+
+Release 1.3 will deliver ``ardrossan16_1100``, the 16-lane block at 1.1 GHz
+(*Ardrossan-MD specification*, section 12). Its cell name, ports, pin order,
+edges and layers, modes, memories, self-test, scan chains and CONTROL
+register are those of release 1.2. Its die, timing, power and views are its
+own. The figures below come from its first whole sign-off, run
+``signoff16_1100_first`` on the layout of commit 5e61643. The grade is at its
+RTL freeze and not yet closed: its hand-off views (``make handoff
+CONFIG=ardrossan16_1100``) and final figures follow with release 1.3.
+
+11.1 Outline and pins
+---------------------
+
+The die is 279.72 um by 139.86 um (39,121.6 um2), 1.62 um wider and 0.81 um
+higher than the base's, with its origin at the south-west corner. The signal
+pins keep their edges, layers and order and are spread along the grade's
+edges by the base's scripts, so their coordinates are the grade's own and
+come with its pin list at release 1.3.
+
+11.2 Clock and port budgets
+---------------------------
+
+The clock period is 909 ps in func, mbist and capture and 5 ns in shift.
+The port budgets keep their values in ps, so the pipe's registers keep the
+time that they had at 1.0 GHz and the block's side loses 91 ps:
+
+=======================  ==========================  ==========================
+Interface                Pipe's side (ps)            Block's side (ps)
+=======================  ==========================  ==========================
+Ingress                  500                         409
+Candidate egress         450                         459
+Decision egress          400                         509
+South pins               400                         509
+=======================  ==========================  ==========================
+
+The tree's mean arrival at SS is 272.5 ps with 27.9 ps of register skew,
+against 271.9 and 27.4 ps for the base. The clock at the block's ``clk`` pin
+must lead the neighbouring registers by the mean arrival of each corner, as
+in section 8; the grade's hand-off SDC states those arrivals.
+
+11.3 Power
+----------
+
+The supply pins are the base's: 26 ``VDD`` and 26 ``VSS`` straps on M7,
+0.544 um wide and 10.8 um apart, at the base's x positions. The drop
+estimate at placement stayed under the 1.8% at which the straps would have
+been made denser (1.76%, run ``ir_estimate16_1100``), so the grade keeps the
+base's grid. The drop analysis feeds each rail at the same points as the
+base's: where the pipe's M8 straps, 50 um apart, land on every M7 strap at
+y = 19.1, 69.1 and 119.1 um from the block's south edge, 78 points a rail.
+
+================================  ===============  ===============
+Figure                            1.2 base         1.1 GHz grade
+================================  ===============  ===============
+Power, workload run (mW)          113.4            124.6
+Of which the 17 macros (mW)       90.5             99.3
+Static drop, worst rail           1.60% (11.2 mV)  1.68% (11.8 mV)
+Left for the pipe above M7        0.40% (2.8 mV)   0.32% (2.2 mV)
+================================  ===============  ===============
+
+The power rows come from the sign-off power run at the workload, the macros by
+their views. The drop is judged with the 17 macros at full access, 46.75 mW at
+1.1 GHz, and the logic at the workload. The pipe's grid must keep its own drop
+to the landing points within the 0.32% that the grade leaves of the 2% limit,
+0.08 points less than the base leaves.

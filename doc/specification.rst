@@ -807,3 +807,137 @@ multiplexer on the spare flop's D, since the spares run on the ungated clock.
 The D pins of the four allowed-set registers of the partition decision and of
 bit 0 of the response register move onto the patch's outputs. No cell is
 added, removed, moved or resized.
+
+12 Speed grade at 1.1 GHz
+=========================
+
+Release 1.3 is the 16-lane block as a speed grade at 1.1 GHz, for a pipe
+clocked 10% faster with the same budgets in cycles. Its function is that of
+release 1.2. The grade is built from ECO 1's patched RTL, so CONTROL is made
+of ordinary cells, with a patch of its own for timing (section 12.2). It has
+its own outline and its own spare cells. The top, clock, reset, modes, ports,
+corners, macros and scan chains keep their names. The 8-lane block, the base
+and the ECO'd block keep their RTL, constraints, netlists and layouts.
+
+12.1 Timing
+-----------
+
+The clock runs at 909 ps in the functional, self-test and capture modes and
+at 5 ns in scan shift. The port budgets of section 6 are absolute, so they
+leave less time inside the block, as the next table gives. Uncertainty,
+derates, corners, the 50 ps macro-pin margin and the SLVT ceiling of 28% of
+the cells are unchanged.
+
+=======================  ===============  ===============
+Interface                Outside (ps)     Inside (ps)
+=======================  ===============  ===============
+Ingress                  500              409
+Candidate egress         450              459
+Decision egress          400              509
+South pins               400              509
+=======================  ===============  ===============
+
+Every data port is registered at its pin except ``cand_ready`` and
+``dec_ready``, which drive the load enables of their output registers, and
+``mbist_fail``, which comes from the collars' sticky bits. Their slack is
+reported at the trial placement and after routing.
+
+Timing is closed in this order: synthesis at SS on RVT and LVT, threshold
+assignment in the layout's repairs that may move cells to SLVT, sizing and
+buffering, and useful skew from a stated latency where a path still fails.
+Hold at FF is judged after the clock tree, with its latencies in place, and
+mended there with buffers.
+
+12.2 Trial placement and RTL change
+-----------------------------------
+
+A trial placement at SS, with scan flops, clock gates, OCV and uncertainty
+in, decides the grade's RTL. At or above 0 ps nothing changes. Below 0 ps
+each failing cone is shortened in a patch of the grade's own, in this order:
+stage 2 of the lane reduction ends one carry-save level earlier, then the
+16x16 variance partial products are split the same way. The interval and
+the latencies in cycles do not change.
+
+The first trial missed by 82.3 ps, with every one of the worst paths in stage
+2 of the lane reduction. In the grade's patch the SAD, count and SUM trees of
+stage 2 stop at three rows and the SSE tree at 14, and the trees of stage 3
+take 8, 5 and 16 rows. The second trial met the clock (+39.1 ps in func, on
+the ``cand_ready`` enable tree), so the variance partial products were not
+split (run record *Trial placement of the 1.1 GHz grade*).
+
+12.3 Outline
+------------
+
+The outline follows the rule of section 5.1 from the grade's own cell area
+at its second trial placement, with the spare clusters counted besides the
+taps. The macro order, channels, pin sides, clock structure, grid pattern and
+spare grid are those of the base, placed by the same scripts. The grade has
+86 spare clusters (1,032 cells), as the base.
+
+=============================================  =============
+Quantity                                       Value
+=============================================  =============
+Standard cells, scan flops counted (um2)       11,726.0
+Tap cells (um2)                                212.8
+77 grid spare clusters of 1.34 um2 (um2)       103.2
+Macros with halos (um2)                        15,613.7
+Core, 510 rows of 0.27 um (um)                 275.40 x 137.70
+Die, with the margins of section 5.1 (um)      279.72 x 139.86
+Die area (um2)                                 39,121.6
+=============================================  =============
+
+12.4 Power and static drop
+--------------------------
+
+Each memory at full access costs 10% more at 1.1 GHz: 4.4 mW per 256x128,
+2.75 mW per 256x64 and 1.65 mW per 256x32, 46.75 mW for all 17. The drop is
+estimated at placement with the logic at the workload and the memories at
+full access. At 1.8% or more of 0.7 V the M6 and M7 straps would be made
+denser before routing. The estimate was 1.76% (run record *Static drop of
+the placed 1.1 GHz grade*), so the grade keeps the base's grid, and its
+supply pins and feed points lie at the base's coordinates
+(*Ardrossan-MD integration notes at 16 lanes*, section 11).
+
+=============================================  ===============  ===============
+Figure                                         Base of 1.2      Grade
+=============================================  ===============  ===============
+Power at the workload (mW)                     113.4            124.6
+Of which leakage (mW)                          2.22 (2.0%)      2.30 (1.8%)
+Estimated drop before routing, worst rail      none             1.76% (12.3 mV)
+Drop at sign-off, worst rail                   1.60% (11.2 mV)  1.68% (11.8 mV)
+=============================================  ===============  ===============
+
+12.5 Measured figures
+---------------------
+
+The grade's first synthesis and its first whole sign-off gave the figures
+below (run records *First synthesis of the 1.1 GHz grade* and *First whole
+sign-off of the 1.1 GHz grade*, layout of commit 5e61643). Every check of
+that run passed. The throughput in cycles and the self-test do not depend on
+the clock and are as at 16 lanes (section 10.9).
+
+=======================================  ====================  ===============  ===============
+Figure                                   Target                Base of 1.2      Grade
+=======================================  ====================  ===============  ===============
+Synthesized cells                        100,000               63,615           64,929
+Registers                                none                  18,698           18,813
+Placed cells, taps and fill aside        none                  79,617           82,951
+SLVT share of placed cells               28%                   0%               7.70%
+Utilization at placement                 54%                   54.77%           54.33%
+Setup slack at SS, worst mode (ps)       0                     +57.2            +48.1
+Hold slack at FF, worst mode (ps)        0                     +12.2            +9.6
+Macro pin setup slack, func, SS (ps)     50                    not read         274.3 in,
+                                                                                456.0 out
+Scan chains                              12 within 5%          1,565 or 1,566   1,574 or 1,575
+Routing violations                       0, M1 to M7           0                0
+=======================================  ====================  ===============  ===============
+
+12.6 RTL freeze
+---------------
+
+The RTL of the grade is frozen at its content of commit 5e61643: release
+1.2's patched RTL with the grade's patch of section 12.2. The first full pass
+asked for no further change. The outline that the frozen RTL gives is the die
+of 279.72 x 139.86 um (39,121.6 um2) with a core of 275.40 x 137.70 um, and
+it is the goal that joins the grade's limits (run record *RTL freeze of the
+1.1 GHz grade*).
