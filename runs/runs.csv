@@ -39,3 +39,8 @@ signoff_both,2026-12-21,78841a6 (8 lanes) and 8398a6c (16 lanes),final at both l
 signoff16_release,2026-12-21,eab8513,final at 16 lanes (release run SIGNOFF PASS 29 passed; clean-clone make signoff of both SIGNOFF PASS each; 8-lane netlist and DEF equal release 1.0),54.2,0.0,12.1,0,0,12883.7,54.24,55.91
 base16_release,2026-12-22,58d4a0d,final at 16 lanes with 86 spare clusters (release run SIGNOFF PASS 29 passed),57.2,0.0,12.2,0,0,13108.4,54.77,56.33
 eco1_release,2026-12-22,0a060ce,metal ECO 1 on the base (recorded run SIGNOFF PASS 29 passed; release run SIGNOFF PASS 30 passed; frozen 0 cells changed; 116 nets rerouted),57.2,0.0,12.2,0,0,13108.4,54.77 (base),56.33 (base)
+synth16_1100,2026-12-22,5e61643,synthesis of the 1.1 GHz grade at SS at 909 ps (64789 cells unpatched; 64929 with the grade's patch; WNS is the patched estimate),54.0,not read,not read,not run,not run,10354.5,not run,not run
+trial16_1100_first,2026-12-22,5e61643 without the grade's patch,6_detail of the 1.1 GHz grade (trial placement missed in lane stage 2; decided the grade's patch),-82.3,-1544.1,not read,not run,not run,not read,not read,56.01
+trial16_1100,2026-12-22,5e61643,6_detail of the 1.1 GHz grade (second trial placement met; func +39.1 on the cand_ready enable tree),37.5,0.0,not read,not run,not run,not read,54.33,56.05
+ir_estimate16_1100,2026-12-22,5e61643 (base rebuilt at eff1964),6_detail of the 1.1 GHz grade (power estimate; drop 1.76% estimated; grid kept),not read,not read,not read,not run,not run,not read,54.33,56.05
+signoff16_1100_first,2026-12-22,5e61643 (built at 1ba477b),final of the 1.1 GHz grade (first whole run SIGNOFF PASS 28 passed; recorded; no die-area goal yet),48.1,0.0,9.6,0,0,13324.6,54.33,56.05

@@ -37,6 +37,25 @@ ardrossan16,superblock_interval_excess_cycles,-70
 ardrossan16,synth_cells,63615
 ardrossan16,timed_endpoints,149962
 ardrossan16,wire_length_um,590189
+ardrossan16_1100,bench_cycles,22231
+ardrossan16_1100,bench_decision_latency_cycles,48
+ardrossan16_1100,bench_lanes,16
+ardrossan16_1100,bench_list_latency_cycles,8
+ardrossan16_1100,bench_mbist_cycles,2572
+ardrossan16_1100,bench_superblock_cycles,3330
+ardrossan16_1100,cell_area_um2,13324.6
+ardrossan16_1100,core_area_um2,37922.6
+ardrossan16_1100,die_area_um2,39121.6
+ardrossan16_1100,excepted_endpoints,0
+ardrossan16_1100,exceptions,1
+ardrossan16_1100,hold_slack_ns,0.009625
+ardrossan16_1100,period_ns,0.909
+ardrossan16_1100,power_mw,124.614
+ardrossan16_1100,setup_slack_ns,0.048056
+ardrossan16_1100,superblock_interval_excess_cycles,-70
+ardrossan16_1100,synth_cells,64929
+ardrossan16_1100,timed_endpoints,150660
+ardrossan16_1100,wire_length_um,602349
 ardrossan16eco1,bench_cycles,22231
 ardrossan16eco1,bench_decision_latency_cycles,48
 ardrossan16eco1,bench_lanes,16
