@@ -12,7 +12,10 @@ carries one 8K30 or two 4K60 streams. Release 1.2 lays `ardrossan16` out again
 with spare cells and delivers `ardrossan16eco1`, that base after metal ECO 1,
 which adds register CONTROL (0x006, bit 0 EDGE_VAR_OFF) by rewiring spares
 alone ([doc/release_notes.rst](doc/release_notes.rst)). The 8-lane block stays
-at release 1.0.
+at release 1.0. Release 1.3, under way, is `ardrossan16_1100`: the 16-lane
+block with release 1.2's function as a speed grade at 1.1 GHz (909 ps), in an
+outline of its own with its own spare cells. Its RTL is frozen; its closure,
+hand-off and release follow.
 
 ![Routed layout, 8 lanes](doc/layout.png)
 
@@ -94,6 +97,39 @@ table gives both beside the limits.
 The base's clock tree arrives 21.5 ps later at SS than release 1.1's, because
 its 86 spare flops are further sinks, spread evenly over the whole core.
 
+### The 1.1 GHz grade (release 1.3, at its RTL freeze)
+
+The grade's first whole sign-off, run `signoff16_1100_first` (record
+[runs/signoff16_1100_first.rst](runs/signoff16_1100_first.rst)), on the
+layout of commit 5e61643 built at commit 1ba477b, ended **SIGNOFF PASS** with
+28 checks passed under the grade's locked limits, which have no die-area goal
+yet. Every own check passed on it after commit 15e9278. These are first-pass
+figures, not a release.
+
+| Target | Limit | 1.1 GHz grade (`signoff16_1100_first`) |
+|---|---|---|
+| Setup at SS, every mode | 0 ps at 909 ps, 30 ps uncertainty, 5% OCV | +48.1 ps |
+| Hold at FF, every mode | 0 ps, 8 ps uncertainty | +9.6 ps |
+| Ports without a pin register, func, setup SS / hold FF | 0 ps | `cand_ready` +64.8 / +20.3, `dec_ready` +73.0 / +18.5, `mbist_fail` +267.6 / +44.0 ps |
+| Macro pin setup slack, func, SS | 50 ps | 274.3 ps in, 456.0 ps out |
+| Clock skew / mean arrival, SS | sign-off clocks check | 27.9 / 272.5 ps |
+| Cells | limit 100,000 | 64,929 synthesized, 82,951 placed |
+| SLVT share | 28% | 7.70% |
+| Utilization after macros and halos | 54% at placement, within 1 point | 54.33% |
+| Outline | twice as wide as high; area goal at the freeze | 279.72 x 139.86 um (39,121.6 um2) |
+| Scan | 12 chains within 5% | 1,574 or 1,575 flops |
+| Static IR drop, memories at full access | 2% per rail | 1.68% (estimate at placement 1.76%) |
+| Routing | M1 to M7, no violation | 0 |
+| Coverage | 90% lines and branches | 100% / 99.8% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 |
+| Power at the workload | none | 124.6 mW (7.93 mW clock) |
+
+The first trial placement missed by 82.3 ps in stage 2 of the lane reduction,
+so the grade has an RTL patch of its own in which that stage ends one
+carry-save level earlier, with the interval and latencies in cycles unchanged
+([runs/trial16_1100.rst](runs/trial16_1100.rst)). Its routed layout is
+pictured in [doc/layout16_1100.png](doc/layout16_1100.png).
+
 ## Status
 
 Closed at 8 lanes (release 1.0): specification and interface, reference
@@ -127,9 +163,22 @@ the 8-lane block and the base with every own check (commit 0a060ce) and
 stopped at the ECO's layout on a missing dependency on the ECO's synthesis;
 after the fix (commit 94f1c87) the same clone signed off the ECO'd block with every own check, SIGNOFF PASS
 ([runs/eco1_release.rst](runs/eco1_release.rst), section 6).
+
+Closed for the 1.1 GHz grade (toward release 1.3): its configuration beside
+the released blocks with its locked limits (`signoff lock` passes), its
+constraints at 909 ps, its first synthesis and both trial placements with
+their records, the grade's RTL patch that the first trial decided, its own
+outline with spare clusters, the drop estimate at placement, the first whole
+sign-off (SIGNOFF PASS, 28 passed), every own check with its bad input,
+coverage and mutants, and the RTL freeze with its outline
+([runs/rtl_freeze16_1100.rst](runs/rtl_freeze16_1100.rst)). `make
+release-unchanged` covers release 1.2's final DEFs too. CI runs the sign-off
+command's early run on every level. Review rows F1 to F6 have their results.
+
 [signoff/pending](signoff/pending) holds no row. The figures in this README
 come from the layouts of commit 0a060ce (release 1.2; 94f1c87 builds the
-same), eab8513 (release 1.1) and 41c0d71 (8 lanes).
+same), eab8513 (release 1.1), 41c0d71 (8 lanes) and, for the grade, 5e61643
+built at 1ba477b.
 
 Open or left as it is:
 
@@ -154,6 +203,12 @@ Open or left as it is:
   registers, and equivalence proves it equal to the patched RTL. It is not
   cut out of a netlist synthesized from the patched RTL.
 - The plan's clock trunk was measured and not used ([runs/cts_trunk.rst](runs/cts_trunk.rst)).
+- The grade's die-area goal (39,122 um2 at most) is stated at its RTL freeze
+  and has not yet joined its locked limits, so until then only the floorplan
+  check holds its outline. Its closure, hand-off views, integration figures
+  and release 1.3 are still to come.
+- The grade keeps 9.6 ps of hold at FF, the least of any block, on a scan
+  link of the tree selector.
 
 ## Use
 
@@ -166,12 +221,15 @@ unit benches), KLayout's Python module (the GDS merge and check) and
 Python 3. The ASAP7 platform of OpenROAD-flow-scripts is found through
 `FLOW_HOME`.
 
-Every target serves the three blocks: `CONFIG=ardrossan` (the default, 8
+Every target serves the four blocks: `CONFIG=ardrossan` (the default, 8
 lanes, build folder `build`), `CONFIG=ardrossan16` (the 16-lane base, build
 folder `build/ardrossan16`, the define `ARDROSSAN_LANES=16`, sign-off
 configuration `signoff/ardrossan16.toml`) or `CONFIG=ardrossan16eco1` (the
 base after ECO 1, build folder `build/ardrossan16eco1`, sign-off configuration
-`signoff/ardrossan16eco1.toml`). The ECO synthesizes a patched copy of the
+`signoff/ardrossan16eco1.toml`) or `CONFIG=ardrossan16_1100` (the 1.1 GHz
+grade, build folder `build/ardrossan16_1100`, sources made from ECO 1's
+patched copy with the grade's patch, sign-off configuration
+`signoff/ardrossan16_1100.toml`). The ECO synthesizes a patched copy of the
 sources under its build folder and starts its layout from the base's final
 database, which its make call brings up to date first. Release 1.1 is built
 from its own commit, since the current base carries spares: check out eab8513
@@ -180,7 +238,7 @@ and run `make CONFIG=ardrossan16 gds`.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks that CI runs (the test command) |
-| `make signoff` | the three blocks from RTL to GDS, the whole sign-off run of each, their own checks, and `make release-unchanged` (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | the four blocks from RTL to GDS, the whole sign-off run of each, their own checks, and `make release-unchanged` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make synth` | synthesis at SS |
 | `make detail` | layout flow through detailed placement |
@@ -189,44 +247,51 @@ and run `make CONFIG=ardrossan16 gds`.
 | `make handoff` | LEF, Liberty, netlist, SPEF and SDC views under the build folder's `handoff`, the pin list, the GDS check, and at 16 lanes the spare map |
 | `make handoff-sdc-check` | each mode's hand-off SDC against sign-off's slack |
 | `make own-checks` | the project's own checks on the routed block (`own-checks-bad` feeds each a bad input) |
-| `make release-unchanged` | the 8-lane netlist and final DEF against release 1.0's hashes, and the 16-lane base's synthesized netlist against release 1.1's |
+| `make release-unchanged` | the 8-lane netlist and final DEF against release 1.0's hashes, the 16-lane base's synthesized netlist against release 1.1's, and the final DEFs of the base and of the ECO'd block against release 1.2's (`release-unchanged-bad`: its bad case) |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF of every mode, from the sign-off's parasitics |
 | `make case-bench` | the variance case through the case testbench (`case-bench-bad`, `case-bench-mutant`: its bad cases) |
 | `make spare-map` | the spare map of a 16-lane block from its final DEF |
 | `make spare-check` | the spare cells of the final DEF against the map and the reach (`spare-check-placed` on the stitched placement, `spare-check-bad` its bad case) |
 | `make eco-case-bench` | with `CONFIG=ardrossan16eco1`, every case including `edge_var` on the patched sources (`eco-case-bench-bad`, `eco-case-bench-ungated`: its bad cases) |
 | `make new-paths` | the worst paths through the nets of an ECO at SS and FF, from the sign-off's parasitics |
+| `make trial-report` | with `CONFIG=ardrossan16_1100`, the ten worst func paths of the placed grade and the paths of the ports without a pin register |
+| `make grade-case-bench` | with `CONFIG=ardrossan16_1100`, every case including `edge_var` on the grade's sources |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (undecided, outside CI) |
 
-CI runs these checks on every landing:
+CI runs these checks on every landing (`.ci/run`, which calls `make ci`).
+Alone on this machine, in a clean clone of commit eff1964 with an empty HOME,
+it passed its 30 steps in 13 min 17 s. The longest steps run side by side in
+background groups of 4 to 6 threads each.
 
-- the model tests, and the case testbench with the variance case at both
-  lane counts with its two bad cases
+- the model tests, and the case testbenches: the variance case at both lane
+  counts with its two bad cases, ECO 1's patched copy with `edge_var` and its
+  bad cases (a changed record, late CONTROL writes, the RTL without the
+  gate), and every case on the grade's copy
 - at 8 lanes: the sign-off command's lock, design, bench, coverage and
   mutants, synthesis, the flow through detailed placement with its
-  constraint and floorplan checks, equivalence of the stitched netlist, the
-  early sign-off run, and the scan shift and four-state checks
-- for ECO 1: the patched copy of the sources, its case benches with the
-  locked cases, the variance case and `edge_var`, and their bad cases (a
-  changed record, late CONTROL writes and the RTL without the gate)
-- at 16 lanes: synthesis of the base, its flow through global placement,
-  spare insertion and scan stitching, the floorplan check, the spare check on
-  the placed base, the sign-off command's lock, design and bench of the base
-  and of ECO 1 (the patched bench, which replays `edge_var`), and the early
-  sign-off run of the base
+  constraint and floorplan checks, scan shift with its bad case,
+  equivalence of the stitched netlist, the four-state checks and the early
+  sign-off run on the stitched DEF
+- at 16 lanes: synthesis of the base, its flow through spare insertion and
+  scan stitching, its floorplan check and the spare check on the placed
+  base, and the early sign-off run on the stitched DEF
+- for ECO 1 and the grade: the patched sources, the sign-off command's lock,
+  design and bench (also for the base), synthesis, and the early sign-off
+  run on each one's synthesized netlist, since CI does not place them
 
-The layout of every block from there to the GDS, the ECO stage included, the
-whole sign-off runs of the three blocks, the own checks on the routed layouts
-(the spare check among them) and the hand-off run only in `make signoff` and
-`make handoff`.
+Only `make signoff` and `make handoff` run the layout of every block from
+placement to the GDS (the ECO stage included), the whole sign-off run of each
+block, the own checks on the routed layouts (the spare check, self-test,
+scan and macro-slack checks among them), the release hashes and the hand-off.
+`make mutant-proofs` runs outside both.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): function, floorplan, clocking and budgets, with the derivative in section 10 and spare cells and ECO 1 in section 11
+- [doc/specification.rst](doc/specification.rst): function, floorplan, clocking and budgets, with the derivative in section 10, spare cells and ECO 1 in section 11 and the 1.1 GHz grade in section 12
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers (CONTROL of ECO 1 among them), reset, self-test and capture mode
-- [doc/integration.rst](doc/integration.rst), [doc/integration16.rst](doc/integration16.rst): notes for the pipe integrator with the MBIST group map, at each lane count
+- [doc/integration.rst](doc/integration.rst), [doc/integration16.rst](doc/integration16.rst): notes for the pipe integrator with the MBIST group map, at each lane count, the grade's outline, budgets and supplies in section 11 of the second
 - [doc/pin_list.rst](doc/pin_list.rst), [doc/pin_list16.rst](doc/pin_list16.rst): every port bit with its pin, budget and role at each lane count (generated)
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
-- [doc/spare_map16.csv](doc/spare_map16.csv), [doc/spare_map16eco1.csv](doc/spare_map16eco1.csv): the spare cells of the 16-lane base and of ECO 1 (generated)
+- [doc/spare_map16.csv](doc/spare_map16.csv), [doc/spare_map16eco1.csv](doc/spare_map16eco1.csv), [doc/spare_map16_1100.csv](doc/spare_map16_1100.csv): the spare cells of the 16-lane base, of ECO 1 and of the grade (generated)
 - [doc/release_notes.rst](doc/release_notes.rst): releases 1.0, 1.1 and 1.2
 - [runs/](runs/): the runs table and the record of each run that decided something
