@@ -291,3 +291,20 @@ xcheck-final:
 # ---------------------------------------------------------------- scan capture
 
 include scripts/scan_capture.mk
+
+# ---------------------------------------------------------------- documents
+
+# Every committed reStructuredText document parses without a warning. The bad
+# case is a copy of a table whose cell overruns its column.
+DOCS ?= $(shell git ls-files '*.rst' 2>/dev/null)
+
+.PHONY: docs-check docs-check-bad
+
+docs-check:
+	$(PYTHON) scripts/check_docs.py $(DOCS)
+
+docs-check-bad:
+	@mkdir -p build/checks/docs_bad
+	@printf '%s\n' 'Table' '=====' '' '=====  =====' 'Key    Value' '=====  =====' 'overrun  x' '=====  =====' > build/checks/docs_bad/table.rst
+	@if $(PYTHON) scripts/check_docs.py build/checks/docs_bad/table.rst; then echo "a malformed table passed"; exit 1; fi
+	@echo "malformed table rejected as expected"

@@ -169,6 +169,8 @@ background base16 base_steps
 # ---------------------------------------------------------------- model
 
 step model python3 -m unittest discover tests/model
+step docs make docs-check
+step docs-bad make docs-check-bad
 step case-bench make case-bench
 step case-bench16 make CONFIG=ardrossan16 case-bench
 step case-bench-bad make CONFIG=ardrossan16 case-bench-bad case-bench-mutant

@@ -256,6 +256,7 @@ and run `make CONFIG=ardrossan16 gds`.
 | `make new-paths` | the worst paths through the nets of an ECO at SS and FF, from the sign-off's parasitics |
 | `make trial-report` | with `CONFIG=ardrossan16_1100`, the ten worst func paths of the placed grade and the paths of the ports without a pin register |
 | `make grade-case-bench` | with `CONFIG=ardrossan16_1100`, every case including `edge_var` on the grade's sources |
+| `make docs-check` | every committed reStructuredText document parses without a warning (`docs-check-bad`: its bad case) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (undecided, outside CI) |
 
 CI runs these checks on every landing (`.ci/run`, which calls `make ci`).
@@ -263,6 +264,9 @@ Alone on this machine, in a clean clone of commit eff1964 with an empty HOME,
 it passed its 30 steps in 13 min 17 s. The longest steps run side by side in
 background groups of 4 to 6 threads each.
 
+- every reStructuredText document parsed without a warning (`make
+  docs-check`, with a malformed table as its bad case), added after the
+  timing above
 - the model tests, and the case testbenches: the variance case at both lane
   counts with its two bad cases, ECO 1's patched copy with `edge_var` and its
   bad cases (a changed record, late CONTROL writes, the RTL without the
