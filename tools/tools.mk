@@ -67,9 +67,19 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     = $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_LOG     = $(SYNTH_DIR)/synth.log
 
+# Synthesis is redone when the content of an input changes, not its date:
+# the patched copies of the sources are rewritten whenever a file that they
+# copy is touched. The stamp holds the inputs' hash and changes only with it.
+STAMP ?= $(PYTHON) scripts/stamp.py
+SYNTH_STAMP = $(SYNTH_DIR)/synth.stamp
+
+$(SYNTH_STAMP): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_SYNTH) FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_SYNTH)
+
 # The SDC is copied as it stands: without a mode variable it gives the merged
 # mode, which the layout flow times too.
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_SYNTH)
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	env -u SIGNOFF_MODE -u SDC_MODE \
