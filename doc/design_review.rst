@@ -350,9 +350,10 @@ section 12).
        ECO'd block, checked by ``make release-unchanged``, with its bad
        case.
      - ``make release-unchanged`` in the clean-checkout ``make signoff``.
-     - passed: ``make release-unchanged`` gave all five hashes at a
-       clean build of 1ba477b; ``release-unchanged-bad`` rejected a changed
-       DEF in a clean clone of eff1964
+     - passed: ``make release-unchanged`` gave all five hashes in the
+       clean-clone ``make signoff`` of eff1964, which signed off every block
+       with its own checks (run signoff16_1100_first, section 6), and
+       ``release-unchanged-bad`` rejected a changed DEF there
 
 2 Later cases
 =============

@@ -44,3 +44,4 @@ trial16_1100_first,2026-12-22,5e61643 without the grade's patch,6_detail of the 
 trial16_1100,2026-12-22,5e61643,6_detail of the 1.1 GHz grade (second trial placement met; func +39.1 on the cand_ready enable tree),37.5,0.0,not read,not run,not run,not read,54.33,56.05
 ir_estimate16_1100,2026-12-22,5e61643 (base rebuilt at eff1964),6_detail of the 1.1 GHz grade (power estimate; drop 1.76% estimated; grid kept),not read,not read,not read,not run,not run,not read,54.33,56.05
 signoff16_1100_first,2026-12-22,5e61643 (built at 1ba477b),final of the 1.1 GHz grade (first whole run SIGNOFF PASS 28 passed; recorded; no die-area goal yet),48.1,0.0,9.6,0,0,13324.6,54.33,56.05
+signoff_clean_eff1964,2026-12-22,eff1964 (grade again at 1318ace),final of all four blocks from a clean clone (make signoff; 8-lane/base/ECO'd SIGNOFF PASS; grade SIGNOFF FAIL on record alone with no committed row; at 1318ace grade SIGNOFF PASS 28 with record 21 of 21; every own check passed; release hashes OK),48.1 (grade),0.0 (grade),9.6 (grade),0,0,13324.6 (grade),54.33 (grade),56.05 (grade)

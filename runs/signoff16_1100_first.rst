@@ -161,3 +161,34 @@ The memories have typical views only, so every figure on a path to or from
 a macro is an estimate, as for the released blocks. The die-area goal is not
 yet in the grade's limits, so the size of the outline was held by the
 floorplan check alone.
+
+6 Clean checkout
+================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran in a fresh clone of commit
+eff1964 with an empty HOME, and rebuilt and signed off the four blocks from
+the RTL in 1 h 46 min 14 s. At that commit the grade's record rows were not
+yet committed (they were at 046be25), so its record check failed for want of
+a committed row; every figure that it wrote equals the recorded one.
+
+======================  ==========================================  ===============
+Block                   Sign-off                                    Own checks
+======================  ==========================================  ===============
+``ardrossan``           SIGNOFF PASS, 28 passed                     12 of 12 pass
+``ardrossan16``         SIGNOFF PASS, 28 passed                     13 of 13 pass
+``ardrossan16eco1``     SIGNOFF PASS, 29 passed                     14 of 14 pass
+``ardrossan16_1100``    SIGNOFF FAIL, 27 passed, failed: record     14 of 14 pass
+======================  ==========================================  ===============
+
+``make release-unchanged`` then gave all five hashes (release 1.0's netlist
+and DEF, release 1.1's netlist, release 1.2's two final DEFs), and
+``release-unchanged-bad`` rejected a changed DEF.
+
+The same clone, brought to commit 1318ace (records, documents and CI only),
+ran ``make signoff-config CONFIG=ardrossan16_1100`` again in 26 min 27 s:
+SIGNOFF PASS, 28 passed, with the record check 21 of 21 against the
+committed rows, and its 14 own checks passed. Synthesis ran again there,
+because the make step had rewritten the grade's patched copy of the sources
+after a script changed, and gave the same netlist, whose layout stages were
+then skipped by their content stamps. Since commit 05a1a12 synthesis too is
+redone only on a change of its inputs' content.

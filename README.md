@@ -172,8 +172,15 @@ outline with spare clusters, the drop estimate at placement, the first whole
 sign-off (SIGNOFF PASS, 28 passed), every own check with its bad input,
 coverage and mutants, and the RTL freeze with its outline
 ([runs/rtl_freeze16_1100.rst](runs/rtl_freeze16_1100.rst)). `make
-release-unchanged` covers release 1.2's final DEFs too. CI runs the sign-off
-command's early run on every level. Review rows F1 to F6 have their results.
+release-unchanged` covers release 1.2's final DEFs too. `make signoff` in a
+fresh clone of eff1964 rebuilt the four blocks from the RTL in 1 h 46 min:
+the 8-lane block, the base and the ECO'd block ended SIGNOFF PASS, the grade
+failed only its record check, whose rows were committed later (046be25), and
+every own check and release hash passed; at 1318ace the grade's run in the
+same clone ended SIGNOFF PASS with its record
+([runs/signoff16_1100_first.rst](runs/signoff16_1100_first.rst), section 6).
+CI runs the sign-off command's early run on every level. Review rows F1 to
+F6 have their results.
 
 [signoff/pending](signoff/pending) holds no row. The figures in this README
 come from the layouts of commit 0a060ce (release 1.2; 94f1c87 builds the
