@@ -267,13 +267,15 @@ and run `make CONFIG=ardrossan16 gds`.
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (undecided, outside CI) |
 
 CI runs these checks on every landing (`.ci/run`, which calls `make ci`).
-Alone on this machine, in a clean clone of commit eff1964 with an empty HOME,
-it passed its 30 steps in 13 min 17 s. The longest steps run side by side in
-background groups of 4 to 6 threads each.
+Alone on this machine, in a clean clone of commit 05a1a12 with an empty HOME,
+it passed its 32 steps in 6 min 22 s (at eff1964, before the document check,
+30 steps took 13 min 17 s on the machine of that session). The longest steps
+run side by side in background groups of 4 to 6 threads each: the 8-lane
+function run (347 s) and the early runs on the placed 8-lane block and base
+(312 and 322 s).
 
 - every reStructuredText document parsed without a warning (`make
-  docs-check`, with a malformed table as its bad case), added after the
-  timing above
+  docs-check`, with a malformed table as its bad case)
 - the model tests, and the case testbenches: the variance case at both lane
   counts with its two bad cases, ECO 1's patched copy with `edge_var` and its
   bad cases (a changed record, late CONTROL writes, the RTL without the
