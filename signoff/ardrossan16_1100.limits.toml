@@ -106,3 +106,9 @@ max = 40
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 15999
+
+# outline at the grade's RTL freeze: 54% utilization after macros and
+# 1.5 um halos, twice as wide as high (die 279.72 x 139.86 um)
+[[goal]]
+figure = "die_area_um2"
+max = 39122
