@@ -217,8 +217,8 @@ FORCE:
 
 # Whole sign-off of the four blocks (8 lanes, the 16-lane base, the base
 # after ECO 1 and the 1.1 GHz grade): each from RTL to GDS, the whole sign-off
-# run on it, then the project's own checks. Every part runs even when an
-# earlier one fails. SIGNOFF_FLAGS takes --record or --release.
+# run on it, then the project's own checks, and last the release hashes with
+# their bad case. Every part runs even when an earlier one fails. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIGS ?= ardrossan ardrossan16 ardrossan16eco1 ardrossan16_1100
@@ -231,6 +231,7 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory release-unchanged || status=1; \
+	$(MAKE) --no-print-directory release-unchanged-bad || status=1; \
 	exit $$status
 
 # An ECO's layout has no placement stages of its own, so no flow timing report
@@ -241,11 +242,12 @@ signoff-config: gds $(if $(ECO_BASE),,timing)
 	exit $$status
 
 # The 8-lane netlist and final DEF against release 1.0's, the 16-lane base's
-# synthesized netlist against release 1.1's, and the final DEFs of the base
-# and of the ECO'd block against release 1.2's, by SHA-256. The bad case
-# compares a copy of the DEF with one line changed, which must fail.
+# synthesized netlist against release 1.1's, the final DEFs of the base and
+# of the ECO'd block against release 1.2's, and the 1.1 GHz grade's
+# synthesized netlist and final DEF against release 1.3's, by SHA-256. The
+# bad case compares a copy of the DEF with one line changed, which must fail.
 RELEASE_HASHES ?= runs/release_1_0.sha256
-BASE_HASHES    ?= runs/release_1_1.sha256 runs/release_1_2.sha256
+BASE_HASHES    ?= runs/release_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256
 
 release-unchanged:
 	sha256sum --check $(RELEASE_HASHES) $(BASE_HASHES)

@@ -184,6 +184,40 @@ $(WORST_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
 	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) \
 	    --worst $(WORST_COUNT) --out $@
 
+# The ports without a register at their pin: the worst setup path at SS and
+# hold path at FF through each, in every mode, from sign-off's parasitics.
+# A port with no path in a mode fails the table, since worst_paths.py asks
+# for one path each.
+PORT_NETS      ?= cand_ready dec_ready mbist_fail*
+PORT_DIR       ?= $(CHECK_DIR)/ports
+port_name       = $(subst *,,$(1))
+PORT_REPORTS    = $(foreach port,$(PORT_NETS),$(foreach mode,$(WORST_MODES),\
+                    $(PORT_DIR)/$(call port_name,$(port))/$(mode)/SS.tsv $(PORT_DIR)/$(call port_name,$(port))/$(mode)/FF.tsv))
+
+.PHONY: port-paths port-sessions
+port-paths:
+	@$(MAKE) --no-print-directory -j 4 port-sessions
+	@mkdir -p $(PORT_DIR); rm -f $(PORT_DIR)/port_paths.failed; \
+	for port in $(foreach port,$(PORT_NETS),$(call port_name,$(port))); do \
+	    for mode in $(WORST_MODES); do for corner in SS FF; do \
+	        mkdir -p $(PORT_DIR)/$$port/table/$$mode/$$corner; \
+	        ln -sf ../../../$$mode/$$corner.setup.rpt $(PORT_DIR)/$$port/table/$$mode/$$corner/setup.rpt; \
+	        ln -sf ../../../$$mode/$$corner.hold.rpt $(PORT_DIR)/$$port/table/$$mode/$$corner/hold.rpt; \
+	    done; done; \
+	    echo "== $$port"; \
+	    $(PYTHON) scripts/worst_paths.py $(PORT_DIR)/$$port/table --count 1 \
+	        --modes $$(echo $(WORST_MODES) | tr ' ' ',') || touch $(PORT_DIR)/port_paths.failed; \
+	done 2>&1 | tee $(PORT_DIR)/port_paths.txt; \
+	test ! -e $(PORT_DIR)/port_paths.failed
+
+port-sessions: $(PORT_REPORTS)
+
+$(PORT_DIR)/%.tsv: $(SIGNOFF_DIR)/report.json FORCE
+	$(PYTHON) scripts/timing_session.py --signoff $(SIGNOFF_DIR) --corner $(notdir $*) \
+	    --mode $(notdir $(patsubst %/,%,$(dir $*))) \
+	    --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --openroad $(OPENROAD) --threads $(TIMING_THREADS) \
+	    --worst 1 --through '$(filter $(firstword $(subst /, ,$*))%,$(PORT_NETS))' --out $@
+
 FORCE:
 
 $(SIGNOFF_DIR)/report.json:
