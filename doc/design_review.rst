@@ -291,7 +291,8 @@ section 12).
      - passed: first trial -82.3 ps in lane stage 2, which decided the
        grade's patch; second trial met, func +39.1 ps (run trial16_1100);
        bench 15 of 15 on the grade's RTL, gate simulation of its synthesized
-       and routed netlists (run signoff16_1100_first, 5e61643)
+       and routed netlists, setup +48.1 ps at SS in every mode (release run
+       signoff16_1100_release, 71aae1e)
    * - F2
      - The base places at 54.77% with spares, and synthesis at 909 ps
        upsizes, so a 1% growth would place at about 55.3%, outside the
@@ -305,8 +306,9 @@ section 12).
        die-area goal after the freeze.
      - passed: the floorplan check holds the grade to its outline, 54.33%
        at placement against 54%, die 279.72 x 139.86 um (run trial16_1100,
-       5e61643). Open: the die-area goal joins the grade's limits after its
-       RTL freeze
+       5e61643); the die-area goal, at most 39,122 um2, is in the grade's
+       locked limits and the release run's goals check read 39,122
+       (39,121.6 um2), SIGNOFF PASS (run signoff16_1100_release, 71aae1e)
    * - F3
      - ``cand_ready`` and ``dec_ready`` drive their output registers' load
        enables directly and ``mbist_fail`` comes from the collars' sticky
@@ -318,8 +320,11 @@ section 12).
      - ``make CONFIG=ardrossan16_1100 trial-report``; the grade's sign-off
        timing and its record.
      - passed: trial cand_ready +39.1, dec_ready +69.0, mbist_fail
-       +267.8 ps; routed func at SS +64.8, +73.0, +267.6 ps and hold at FF
-       +20.3, +18.5, +44.0 ps (run signoff16_1100_first, 5e61643)
+       +267.8 ps; routed func and mbist at SS +64.8, +73.0, +267.6 ps and
+       hold at FF +20.3, +18.5, +44.0 ps; capture +152.7, +110.9, +302.5 ps
+       and hold +21.3, +19.5, +43.0 ps; shift above +2,565 ps, hold as
+       capture (``make port-paths``, whose bad case, a name that matches no
+       net, fails; release run signoff16_1100_release, 71aae1e)
    * - F4
      - A hold rule for SLVT judged before the clock tree misses the hold
        slack that useful skew takes on the same cones.
@@ -327,8 +332,10 @@ section 12).
      - Hold is judged and mended after the tree, with its latencies in
        place, at SS and FF together.
      - Sign-off hold at FF in every mode.
-     - passed: hold at FF +9.6 ps, worst of all modes, after the tree
-       (run signoff16_1100_first, 5e61643)
+     - passed: hold at FF +9.6 ps, worst of all modes, after the tree, on
+       scan-chain links whose capture clock arrives 18 to 28 ps late
+       (release run signoff16_1100_release, 71aae1e, ten worst paths of
+       every mode in its record)
    * - F5
      - Denser straps would change supply pins and feed points kept from the
        base, and M6 straps could take clock tracks.
@@ -340,8 +347,11 @@ section 12).
        placement.
      - passed: estimate 1.76% under 1.8%, so the grid was kept
        (run ir_estimate16_1100); sign-off drop 1.68% VDD and 1.66% VSS with
-       78 feed points a rail (run signoff16_1100_first, 5e61643); supply
-       pins at the base's coordinates, stated in the integration notes
+       78 feed points a rail, the same in the release run
+       (signoff16_1100_release, 71aae1e); supply pins at the base's x
+       positions and feed points at its coordinates, stated with the drop
+       left for the pipe (0.32%) in the integration notes at 16 lanes,
+       section 11.4
    * - F6
      - Release 1.1's layout is superseded and rebuilt only from its commit.
      - minor

@@ -21,7 +21,7 @@ these notes come from the release run of version 1.1 recorded in
 Release 1.2 delivers the block after metal ECO 1, whose views ``make handoff
 CONFIG=ardrossan16eco1`` builds under ``build/ardrossan16eco1/handoff``, with
 the spare map beside them. Section 10 gives what changes with it, and section
-11 the 1.1 GHz grade at its RTL freeze, before its release.
+11 the 1.1 GHz grade of release 1.3 (``make handoff CONFIG=ardrossan16_1100``).
 
 =========  ==================================  ===============  ====================================
 View       File under ``handoff``              Make target      Content
@@ -39,8 +39,9 @@ Spare map  ``spare_map.csv``                   ``handoff``      Every spare cell
                                                                 (section 10.3)
 =========  ==================================  ===============  ====================================
 
-Every make target above takes ``CONFIG=ardrossan16`` or
-``CONFIG=ardrossan16eco1``. The corners are
+Every make target above takes ``CONFIG=ardrossan16``,
+``CONFIG=ardrossan16eco1`` or ``CONFIG=ardrossan16_1100``, the last with the
+grade's own pin list (section 11.1). The corners are
 ``slow``, ``typical`` and ``fast`` and the modes ``func``, ``mbist``,
 ``capture`` and ``shift``. Each Liberty view is written in a timing session
 of its own corner, so that a fast view never carries slow delays. ``make
@@ -357,67 +358,217 @@ Base layers below M1      unchanged
 11 The 1.1 GHz grade
 ====================
 
-Release 1.3 will deliver ``ardrossan16_1100``, the 16-lane block at 1.1 GHz
+Release 1.3 delivers ``ardrossan16_1100``, the 16-lane block at 1.1 GHz
 (*Ardrossan-MD specification*, section 12). Its cell name, ports, pin order,
-edges and layers, modes, memories, self-test, scan chains and CONTROL
-register are those of release 1.2. Its die, timing, power and views are its
-own. The figures below come from its first whole sign-off, run
-``signoff16_1100_first`` on the layout of commit 5e61643. The grade is at its
-RTL freeze and not yet closed: its hand-off views (``make handoff
-CONFIG=ardrossan16_1100``) and final figures follow with release 1.3.
+edges and layers, modes, memories, MBIST group map (section 4), self-test,
+scan modes and CONTROL register are those of the block that release 1.2
+delivers. Its die, pin positions, timing, power and views are its own. The
+figures below come from its release run, ``signoff16_1100_release``, on the
+layout of commit 71aae1e (the layout of the frozen RTL of 5e61643), and from
+the project's checks on that run (*Ardrossan-MD release notes*, section 7).
 
-11.1 Outline and pins
----------------------
+11.1 Views, outline and pins
+----------------------------
+
+``make handoff CONFIG=ardrossan16_1100`` builds the views of section 1 under
+``build/ardrossan16_1100/handoff``, with the grade's own spare map, in which
+no spare is used. Each Liberty view is written in a timing session of its
+own corner. The pin list is *Ardrossan-MD pin list of the 1.1 GHz grade*,
+generated from the grade's final DEF and checked against its LEF abstract.
 
 The die is 279.72 um by 139.86 um (39,121.6 um2), 1.62 um wider and 0.81 um
-higher than the base's, with its origin at the south-west corner. The signal
-pins keep their edges, layers and order and are spread along the grade's
-edges by the base's scripts, so their coordinates are the grade's own and
-come with its pin list at release 1.3.
+higher than the base's, with its origin at the south-west corner. The pins
+keep their edges, layers and order and are spread by the base's scripts, so
+their coordinates are the grade's own, as the table gives against the base.
 
-11.2 Clock and port budgets
----------------------------
+=============================  =====  ==================  ==================
+Interface                      Edge   Base (um)           Grade (um)
+=============================  =====  ==================  ==================
+Ingress, 146 bits              west   1.260 to 112.668    6.540 to 117.948
+Candidate egress, 66 bits      west   2.316 to 36.636     7.596 to 50.364
+Decision egress, 66 bits       east   23.964 to 58.284    36.636 to 70.956
+Control, scan and MBIST        south  8.988 to 269.100    9.036 to 270.684
+Clock                          south  150.156             149.628
+=============================  =====  ==================  ==================
+
+The GDS check found the one top cell ``ardrossan``, its 327 pin labels as in
+the grade's LEF, and the 17 macro references where the grade's DEF places the
+instances of the group map of section 4.
+
+11.2 Clock
+----------
 
 The clock period is 909 ps in func, mbist and capture and 5 ns in shift.
+The table gives the tree's insertion delay from the ``clk`` pin to the
+register clock pins and the spread among those pins, from the project's
+clock check on the sign-off parasitics.
+
+======  ==================  ========================  =================  ======================
+Corner  Mean arrival (ps)   Arrival range (ps)        Register skew      Macro clock pins
+                                                      (ps)               against mean (ps)
+======  ==================  ========================  =================  ======================
+SS      272.5               261.2 to 302.9            25.9               +6.5 to +30.4
+TT      199.9               187.0 to 226.9            26.0               +6.8 to +27.0
+FF      160.0               144.8 to 185.2            27.9               +6.4 to +25.3
+======  ==================  ========================  =================  ======================
+
+The sign-off's clock check reads 27.9 ps of skew, the largest of the three
+corners, and the port registers lie within 8.6 ps of the mean (limit
+45.45 ps at 909 ps). The port budgets count from the mean register arrival,
+as in section 8: the clock at the block's ``clk`` pin must lead the
+neighbouring registers by the mean arrival of each corner, 0.6 ps more at SS
+than the base's 271.9 ps. The func SDC of the hand-off states the reference
+registers below.
+
+======  ==========  =========  =========  ========================================================
+Corner  Early (ps)  Late (ps)  Mean (ps)  Reference register clock pin
+======  ==========  =========  =========  ========================================================
+SS      249.484     295.500    272.492    ``u_config.g_active[1].active_set[234]$_DFF_P_/CLK``
+TT      184.461     215.342    199.901    ``u_tree.u_selector.u_variance64.p02[5]$_DFF_P_/CLK``
+FF      147.571     172.425    159.998    ``u_tree.u_selector.cap_cost[277]$_DFFE_PP_/CLK``
+======  ==========  =========  =========  ========================================================
+
+11.3 Port budgets and slack at 909 ps
+-------------------------------------
+
 The port budgets keep their values in ps, so the pipe's registers keep the
-time that they had at 1.0 GHz and the block's side loses 91 ps:
+time that they had at 1.0 GHz and the block's side loses 91 ps. The table
+gives both sides in func and the worst slack that the block keeps inside its
+side: the worst path through each group of port nets, setup at SS and hold
+at FF, timed on the sign-off's parasitics (``make port-paths
+CONFIG=ardrossan16_1100`` with the groups as ``PORT_NETS`` and ``func`` as
+``WORST_MODES``).
 
-=======================  ==========================  ==========================
-Interface                Pipe's side (ps)            Block's side (ps)
-=======================  ==========================  ==========================
-Ingress                  500                         409
-Candidate egress         450                         459
-Decision egress          400                         509
-South pins               400                         509
-=======================  ==========================  ==========================
+==================  ===================  ========  ========  ==============================  ==========  =========
+Interface           Ports                Pipe's    Block's   Worst end                       Setup, SS   Hold, FF
+                                         side      side                                      (ps)        (ps)
+                                         (ps)      (ps)
+==================  ===================  ========  ========  ==============================  ==========  =========
+Ingress             ``in_data``,         500       409       ``in_data[24]``,                +142.5      +16.0
+                    ``in_side``,                             ``in_side[11]``
+                    ``in_valid``
+Ingress             ``in_ready``         500       409       ``in_ready``                    +184.1      +72.6
+Candidate egress    ``cand_data``,       450       459       ``cand_data[34]``               +225.3      +61.1
+                    ``cand_valid``
+Candidate egress    ``cand_ready``       450       459       ``cand_data[53]`` register      +64.8       +20.3
+Decision egress     ``dec_data``,        400       509       ``dec_data[39]``, ``[35]``      +266.3      +50.2
+                    ``dec_valid``
+Decision egress     ``dec_ready``        400       509       ``fifo[150]`` register          +73.0       +18.5
+South pins          ``mbist_fail``       400       509       ``mbist_fail[10]``, ``[11]``    +267.6      +44.0
+South pins          ``mbist_done``       400       509       ``mbist_done``                  +297.5      +69.6
+South pins          ``rst_n``            400       509       ``u_reset.rst_n_q``             +277.3      +20.7
+==================  ===================  ========  ========  ==============================  ==========  =========
 
-The tree's mean arrival at SS is 272.5 ps with 27.9 ps of register skew,
-against 271.9 and 27.4 ps for the base. The clock at the block's ``clk`` pin
-must lead the neighbouring registers by the mean arrival of each corner, as
-in section 8; the grade's hand-off SDC states those arrivals.
+``cand_ready`` and ``dec_ready`` drive the load enables of their output
+registers and are the two interfaces with the least margin. In every other
+mode they keep at least as much (run record *Release 1.3: the 1.1 GHz grade*,
+section 6).
 
-11.3 Power
+The SDCs have the form of section 8, one file a mode at 909 ps (5 ns in
+shift). Read in a fresh OpenSTA session with the kit's Liberty of the
+corner, the macros' Liberty, the hand-off netlist and the corner's SPEF,
+each gives the sign-off's slack at every one of the 39,053 endpoints within
+0.004 ps (``make handoff-sdc-check CONFIG=ardrossan16_1100``, 12 sessions).
+The worst slack of each mode:
+
+=======  =================  =================
+Mode     Setup at SS (ps)   Hold at FF (ps)
+=======  =================  =================
+func     +48.1              +9.6
+mbist    +48.1              +9.6
+capture  +48.1              +9.6
+shift    +2,565.5           +9.6
+=======  =================  =================
+
+With the BUFx4_ASAP7_75t_R driver at every input, no port of any Liberty
+view has a negative setup or hold slack (``make handoff-views-check
+CONFIG=ardrossan16_1100``). Against the flat sign-off, the views read the
+hold of the ``in_side`` inputs up to 4.2 ps better at SS (3.4 ps at TT and
+2.9 ps at FF), and the ready inputs up to 4.9 ps worse in setup and 8.1 ps
+worse in hold. A pipe that times the block from the views alone should keep
+4.2 ps of hold margin at the ``in_side`` inputs, or time them flat with the
+netlist and SPEF.
+
+11.4 Power
 ----------
 
 The supply pins are the base's: 26 ``VDD`` and 26 ``VSS`` straps on M7,
-0.544 um wide and 10.8 um apart, at the base's x positions. The drop
+0.544 um wide and 10.8 um apart, at the base's x positions (``VDD`` from
+4.624 um to 275.168 um, ``VSS`` from 3.888 um to 274.432 um), running from
+y = 1.071 um to 138.789 um, 0.81 um further north than the base's. The drop
 estimate at placement stayed under the 1.8% at which the straps would have
 been made denser (1.76%, run ``ir_estimate16_1100``), so the grade keeps the
 base's grid. The drop analysis feeds each rail at the same points as the
 base's: where the pipe's M8 straps, 50 um apart, land on every M7 strap at
 y = 19.1, 69.1 and 119.1 um from the block's south edge, 78 points a rail.
 
-================================  ===============  ===============
-Figure                            1.2 base         1.1 GHz grade
-================================  ===============  ===============
-Power, workload run (mW)          113.4            124.6
-Of which the 17 macros (mW)       90.5             99.3
-Static drop, worst rail           1.60% (11.2 mV)  1.68% (11.8 mV)
-Left for the pipe above M7        0.40% (2.8 mV)   0.32% (2.2 mV)
-================================  ===============  ===============
+================================================  ===============  ===============
+Figure                                            1.2 base         1.1 GHz grade
+================================================  ===============  ===============
+Power, workload run (mW)                          113.4            124.6
+Of which the 17 macros, by their views (mW)       90.5             99.3
+Of which the logic (mW)                           22.9             25.3
+Of which the clock / leakage (mW)                 7.24 / 2.22      7.93 / 2.30
+Memories at full access (mW)                      42.5             46.75
+Drop case: logic at the workload and memories     65.4             72.1
+at full access (mW)
+Static drop, worst rail                           1.60% (11.2 mV)  1.68% (11.8 mV)
+Left for the pipe above M7                        0.40% (2.8 mV)   0.32% (2.2 mV)
+================================================  ===============  ===============
 
-The power rows come from the sign-off power run at the workload, the macros by
-their views. The drop is judged with the 17 macros at full access, 46.75 mW at
-1.1 GHz, and the logic at the workload. The pipe's grid must keep its own drop
-to the landing points within the 0.32% that the grade leaves of the 2% limit,
-0.08 points less than the base leaves.
+The power rows come from the sign-off power run at the workload at TT, the
+macros by their views. The drop is judged with the 17 macros at full access,
+4.4 mW per 256x128, 2.75 mW per 256x64 and 1.65 mW per 256x32 at 1.1 GHz,
+and the logic at the workload. Its worst point is the supply pin of
+``u_tree.u_selector.u_best0.u_ram``, at 1.68% on ``VDD`` and 1.66% on
+``VSS``. The pipe's grid must keep its own drop to the landing points within
+the 0.32% that the grade leaves of the 2% limit, 0.08 points less than the
+base leaves.
+
+11.5 Scan and self-test
+-----------------------
+
+The grade has the twelve scan chains and the shift and capture modes of the
+base, with its own 86 spare flops among 18,899 scan flops. Chain 0 holds
+1,574 flops and chains 1 to 11 hold 1,575 (a spread of 0.06%). The chains of
+odd length (1 to 11) invert their data from ``scan_in`` to ``scan_out``,
+since the scan flops have only an inverted output. The scan shift check
+flushes all twelve chains on the routed netlist at 5 ns, and the scan capture
+check shows all 1,290 memory inputs at their bypass registers through the 17
+collars. ``mbist_done`` rises 2,572 cycles after the release of ``rst_n``, as
+at 16 lanes, and the self-test check on the grade's routed netlist found a
+stuck-at fault in each of the 17 macros on its own bit.
+
+11.6 Swapping the grade for the base
+------------------------------------
+
+An integrator who places the grade where the delivered block of release 1.2
+stood keeps the cell name, the ports and their order, the edges and layers,
+the modes, the register map with CONTROL, the MBIST group map and the
+number of scan chains. These differ:
+
+* The outline is 279.72 x 139.86 um against 278.10 x 139.05 um, so the
+  block takes 1.62 um more width and 0.81 um more height in the pipe's
+  floorplan, and every signal pin has new coordinates (section 11.1 and
+  the grade's pin list). The clock pin moves from x = 150.156 um to
+  149.628 um.
+* The clock is 909 ps in func, mbist and capture (shift stays at 5 ns). The
+  port budgets keep their values in ps, so the pipe's side of every path
+  keeps its time and the block's side loses 91 ps (section 11.3). The clock
+  at ``clk`` must lead the neighbours by 272.5 ps at SS (199.9 at TT, 160.0 at
+  FF), and the hand-off SDC names other reference registers.
+* The supply straps keep their x positions and the feed points their
+  coordinates, and the straps run 0.81 um further north. The block draws
+  124.6 mW at the workload, 11.2 mW more, and leaves 0.32% of drop for the
+  pipe, 0.08 points less.
+* The chains hold 1,574 or 1,575 flops against 1,565 or 1,566, so a shift
+  takes 9 more cycles, and chain 0 keeps its data's sense while chains 1 to
+  11 invert it. The test program's chain lengths and expected data come from
+  the grade's own netlist.
+* 7.70% of the placed cells are SLVT (limit 28%), where the base has none:
+  leakage is 2.30 mW against 2.22 mW at TT.
+* The spare map is the grade's own: 86 clusters at the grade's positions,
+  none used. ECO 1's function is in the grade's RTL, so a later metal ECO
+  starts from this map and not from release 1.2's.
+* Every figure on a path to or from a macro is an estimate, as for the
+  released blocks, since the macros have typical views only.

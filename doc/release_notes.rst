@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release_notes.rst
-.. Releases 1.0, 1.1 and 1.2 of Ardrossan-MD
+.. Releases 1.0 to 1.3 of Ardrossan-MD
 .. ============================================================================
 
 ============================
@@ -20,8 +20,9 @@ memory self-test over all of them and twelve scan chains. Release 1.0 has 8
 pixel lanes (sections 2 to 4). Release 1.1 adds the derivative at 16 lanes,
 which carries two 4K60 streams or one 8K30 stream (section 5). Release 1.2
 lays the derivative out again with spare cells and delivers it after metal
-ECO 1, which adds register CONTROL (section 6). The 8-lane block stays at
-release 1.0.
+ECO 1, which adds register CONTROL (section 6). Release 1.3 adds the 16-lane
+block with CONTROL as a speed grade at 1.1 GHz in an outline of its own
+(section 7). The 8-lane block stays at release 1.0.
 
 2 Delivery of 1.0
 =================
@@ -413,4 +414,184 @@ netlist is the one that the current base also uses.
 * The patch logic restates the RTL patch at the base netlist's registers,
   and equivalence of the ECO'd routed netlist with the patched RTL proves the
   two equal. It is not cut out of a netlist synthesized from the patched RTL.
+* signoff/pending holds no row.
+
+7 Release 1.3
+=============
+
+7.1 Changes against 1.2
+-----------------------
+
+Release 1.3 adds ``ardrossan16_1100``, the 16-lane block as a speed grade at
+1.1 GHz (909 ps), for a pipe clocked 10% faster with the same budgets in
+cycles (specification, section 12). Its function is that of the block that
+release 1.2 delivers, CONTROL included. The 8-lane block, the base and the
+ECO'd block keep their RTL, constraints, netlists and layouts, which ``make
+release-unchanged`` holds to their releases by hash. The changes are as
+follows.
+
+* Sources: the grade synthesizes ECO 1's patched copy of the RTL with a
+  patch of its own, applied under ``build/ardrossan16_1100/src`` by
+  ``make CONFIG=ardrossan16_1100 grade-sources``, so CONTROL is made of
+  ordinary cells rather than rewired spares.
+* The grade's RTL patch, and its reason: the first trial placement at SS
+  missed the clock by 82.3 ps, and all ten of its worst paths lay in stage 2
+  of the lane reduction. In the patch, stage 2 ends one carry-save level
+  earlier (the SAD, count and SUM trees stop at three rows and the SSE tree
+  at 14), and stage 3 takes the level (8, 5 and 16 rows). The interval and
+  the latencies in cycles do not change. The second trial met the clock
+  (+39.1 ps in func), so the 16x16 variance partial products were not split
+  (run record *Trial placement of the 1.1 GHz grade*). The RTL is frozen at
+  commit 5e61643.
+* Constraints: ``constraints/ardrossan16_1100.sdc`` at 909 ps in func, mbist
+  and capture and 5 ns in shift. The port budgets keep their values in ps,
+  so the block's side of each interface loses 91 ps.
+* SLVT in repairs: synthesis maps onto RVT and LVT, and the layout's repairs
+  after placement and after the tree may move a setup-critical cell to SLVT.
+  7.70% of the placed cells are SLVT (limit 28%), held by the SLVT check.
+* Outline: the grade's own, from its own cell area by the rule of the
+  specification's section 5.1 with the 77 grid spare clusters counted besides
+  the taps: die 279.72 x 139.86 um (39,121.6 um2), core 275.40 x 137.70 um.
+  The die-area goal, at most 39,122 um2, is in the grade's locked limits.
+  The 9 clusters added for reach are not counted; counted, they would leave
+  the die as it is (specification, section 12.3).
+* Spare cells: 86 clusters of 12 cells at the grade's own positions, none
+  used, in ``doc/spare_map16_1100.csv``.
+* Power grid: the base's pattern, strap positions and feed points, since the
+  drop estimate at placement (1.76%) stayed under the 1.8% at which the
+  straps would have been made denser.
+* Checks: ``make port-paths`` times the ports without a register at their
+  pin in every mode from the sign-off's parasitics; ``make
+  release-unchanged`` also holds the grade's synthesized netlist and final
+  DEF to release 1.3's hashes (``runs/release_1_3.sha256``), and ``make
+  signoff`` builds and signs off all four blocks and ends with the release
+  hashes and their bad case.
+* Documents: specification section 12, integration notes at 16 lanes section
+  11, *Ardrossan-MD pin list of the 1.1 GHz grade*, and design review rows F1
+  to F6.
+
+7.2 Delivery of 1.3
+-------------------
+
+Release 1.3 is the layout of ``ardrossan16_1100`` whose synthesized netlist
+and final DEF ``runs/release_1_3.sha256`` gives by SHA-256 (210c77be... and
+3ca8dc4e...): the layout of the frozen RTL of 5e61643, signed off by run
+``signoff16_1100_release`` at commit 71aae1e. ``make handoff
+CONFIG=ardrossan16_1100`` builds the views of section 2 under
+``build/ardrossan16_1100/handoff``: GDS, LEF, Liberty at SS, TT and FF, the
+routed netlist, SPEF at each corner and the four mode SDCs at 909 ps (5 ns in
+shift), with *Ardrossan-MD pin list of the 1.1 GHz grade*, the notes and
+group map of *Ardrossan-MD integration notes at 16 lanes* (section 11 for
+the grade) and the spare map as ``spare_map.csv``. The grade replaces the
+block of release 1.2 in a pipe clocked at 1.1 GHz; the integration notes,
+section 11.6, list what an integrator changes when swapping one for the
+other.
+
+7.3 Measured figures of 1.3
+---------------------------
+
+The grade was signed off by the sign-off command with ``--release`` and the
+outline goal: run ``signoff16_1100_release`` (run record *Release 1.3: the
+1.1 GHz grade*) ended SIGNOFF PASS with 29 checks passed, and every own check
+of the grade passed on its layout. The table gives its figures beside the
+block that release 1.2 delivers (run ``eco1_release``).
+
+==================================  =====================  =================  ========================
+Target                              Specification          1.2 ECO 1          1.3 grade
+==================================  =====================  =================  ========================
+Clock period                        1 ns; 909 ps (grade)   1,000 ps           909 ps
+Setup at SS, every mode             0 ps                   +57.2 ps           +48.1 ps
+Hold at FF, every mode              0 ps                   +12.2 ps           +9.6 ps
+Ports without a pin register,       0 ps                   none               ``cand_ready`` +64.8 /
+func, setup SS / hold FF                                                      +20.3, ``dec_ready``
+                                                                              +73.0 / +18.5,
+                                                                              ``mbist_fail`` +267.6 /
+                                                                              +44.0 ps
+Macro pin setup slack, func, SS     50 ps                  411.3 / 524.1 ps   274.3 / 456.0 ps
+                                                           (base)             in / out
+Clock skew / mean arrival, SS       sign-off clocks check  27.4 / 271.9 ps    27.9 / 272.5 ps
+Superblock interval at 16 lanes     3,400 cycles           3,330              3,330
+Decision latency                    96 cycles              48                 48
+List loop                           40 cycles              8                  8
+Self-test                           16,000 cycles          2,572              2,572
+Synthesized cells                   limit 100,000          63,714             64,929
+Placed cells                        none                   79,617             82,951
+SLVT share                          28%                    0%                 7.70%
+Utilization after macros and halos  54%, within 1 point    54.77% (base)      54.33% placed
+Outline (um)                        area goal              278.10 x 139.05    279.72 x 139.86
+                                                           (38,670 um2)       (39,122 um2)
+Scan, flops a chain                 12 chains within 5%    1,565 or 1,566     1,574 or 1,575
+Static IR drop                      2% per rail            1.60%              1.68%
+Power at the workload               none                   113.4 mW           124.6 mW
+Of which the clock / leakage        none                   7.24 / 2.22 mW     7.93 / 2.30 mW
+Coverage, lines / branches          90%                    100% / 99.8%       100% / 99.8%
+Mutants at the release              26 of 30               27 of 30           27 of 30
+==================================  =====================  =================  ========================
+
+The base's macro-pin slack comes from its own check in the clean-checkout
+run ``signoff_clean_eff1964``, whose final DEF of the base equals release
+1.2's by hash.
+
+7.4 Power and leakage against the base
+--------------------------------------
+
+At the workload at TT the grade draws 124.6 mW against the base's 113.4 mW,
+11.2 mW (9.9%) more, in proportion to its clock: the 17 macros by their
+views 99.3 mW against 90.5 mW and the logic 25.3 mW against 22.9 mW, of
+which the clock 7.93 mW against 7.24 mW. Leakage at TT is 2.30 mW against
+2.22 mW (+3.6%), from the SLVT cells that the repairs placed and the 1.8%
+more cells. The sign-off command reports leakage at TT alone; leakage at SS
+was not measured. The
+drop is judged with the logic at the workload and all 17 memories at full
+access, 46.75 mW at 1.1 GHz against 42.5 mW at 1 GHz: 1.68% against 1.60%,
+which leaves 0.32% of the 2% limit for the pipe's grid, against 0.40%.
+
+7.5 Building each block
+-----------------------
+
+Every block is built from a clean checkout as follows. The ECO starts from
+the base's final database, and the grade from ECO 1's patched sources, so
+their make calls bring what they need up to date first.
+
+.. code-block:: text
+
+   make gds timing                            # 8 lanes, build
+   make CONFIG=ardrossan16 gds timing         # base, build/ardrossan16
+   make CONFIG=ardrossan16eco1 gds            # base, then ECO 1, build/ardrossan16eco1
+   make CONFIG=ardrossan16_1100 gds timing    # the 1.1 GHz grade, build/ardrossan16_1100
+   make CONFIG=ardrossan16eco1 handoff        # views of release 1.2
+   make CONFIG=ardrossan16_1100 handoff       # views of release 1.3
+   make signoff                               # all four, sign-off, own checks, release hashes
+
+``make signoff`` builds ``ardrossan``, ``ardrossan16``, ``ardrossan16eco1``
+and ``ardrossan16_1100`` from the RTL to the GDS, runs the whole sign-off and
+the own checks of each, and then ``make release-unchanged`` with its bad
+case. Its time from a fresh clone is given in the run record *Release 1.3:
+the 1.1 GHz grade*, section 10.
+
+7.6 Known limits of 1.3
+-----------------------
+
+* Mutants 15 and 19 survive in the grade as in the released blocks, and
+  control mutants 101 and 102 too. At a release the sign-off command counts
+  the design's own testbench alone, so mutant 17, which the case testbench
+  catches in the grade's draw, counts as a survivor: 27 of 30 (bar 26) and
+  18 of 20 in control logic (bar 14).
+* The macros have typical-only timing views, with a 10% derate, so every
+  figure on a path to or from a macro is an estimate, and they are black
+  boxes in the GDS.
+* The grade keeps the least hold margin of any block, +9.6 ps at FF, on
+  scan-chain links into the tree selector's write-back registers, whose clock
+  arrives 18 to 28 ps after their neighbours'. It is met and not mended; the
+  run record gives the next steps.
+* Its worst setup paths (+48.1 ps) are in stage 3 of the SSE accumulation,
+  which took the carry-save level that the grade's patch moved out of stage
+  2.
+* The rtl check rests 8 of its 57,977 compare points (bits of the 64x64
+  variance's partial product) on 20,000 random cycles rather than a proof.
+* The views read the hold of the ``in_side`` inputs up to 4.2 ps better
+  than flat timing at SS; a pipe that times from the views alone keeps that
+  margin there.
+* The grade is a full layout with all its masks of its own, not a metal
+  change of release 1.2, and none of its spare cells is used yet.
 * signoff/pending holds no row.

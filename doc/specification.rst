@@ -874,6 +874,18 @@ taps. The macro order, channels, pin sides, clock structure, grid pattern and
 spare grid are those of the base, placed by the same scripts. The grade has
 86 spare clusters (1,032 cells), as the base.
 
+The outline counts the 77 clusters of the staggered grid alone, 103.2 um2.
+The floorplan knows the grid from the core's size, but the other 9 clusters
+are added only after global placement, where a row edge is left beyond the
+reach of every grid point, so their number is not known when the die is
+sized. Counted too, they would add 9 x 1.34 = 12.1 um2 of cells. The rule
+would then ask for 22.3 um2 more core (37,936.0 um2 against 37,913.7 um2
+before the rounding to rows), whose height of 510.09 rows rounds to the same
+510 rows, so the die and the area goal stay as the table gives. The 9
+clusters take 0.05 points of the utilization after macros and halos, which
+the placed figure of section 12.5 includes. The die would grow by a row only
+past about 111 counted clusters (148 um2).
+
 =============================================  =============
 Quantity                                       Value
 =============================================  =============
@@ -910,11 +922,15 @@ Drop at sign-off, worst rail                   1.60% (11.2 mV)  1.68% (11.8 mV)
 12.5 Measured figures
 ---------------------
 
-The grade's first synthesis and its first whole sign-off gave the figures
-below (run records *First synthesis of the 1.1 GHz grade* and *First whole
-sign-off of the 1.1 GHz grade*, layout of commit 5e61643). Every check of
-that run passed. The throughput in cycles and the self-test do not depend on
-the clock and are as at 16 lanes (section 10.9).
+The grade's first synthesis and its release run gave the figures below (run
+records *First synthesis of the 1.1 GHz grade* and *Release 1.3: the 1.1 GHz
+grade*, run ``signoff16_1100_release`` on the layout of commit 71aae1e, whose
+final DEF is that of the frozen RTL of 5e61643). Every check of that run
+passed with the release bars and the outline goal. The throughput in cycles
+and the self-test do not depend on the clock and are as at 16 lanes
+(section 10.9). The base's macro-pin slack is that of its own check in the
+clean-checkout run ``signoff_clean_eff1964``, whose final DEF of the base
+equals release 1.2's by hash; the base's release record does not give it.
 
 =======================================  ====================  ===============  ===============
 Figure                                   Target                Base of 1.2      Grade
@@ -926,8 +942,8 @@ SLVT share of placed cells               28%                   0%               
 Utilization at placement                 54%                   54.77%           54.33%
 Setup slack at SS, worst mode (ps)       0                     +57.2            +48.1
 Hold slack at FF, worst mode (ps)        0                     +12.2            +9.6
-Macro pin setup slack, func, SS (ps)     50                    not read         274.3 in,
-                                                                                456.0 out
+Macro pin setup slack, func, SS (ps)     50                    411.3 in,        274.3 in,
+                                                               524.1 out        456.0 out
 Scan chains                              12 within 5%          1,565 or 1,566   1,574 or 1,575
 Routing violations                       0, M1 to M7           0                0
 =======================================  ====================  ===============  ===============
