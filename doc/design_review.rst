@@ -363,7 +363,11 @@ section 12).
      - passed: ``make release-unchanged`` gave all five hashes in the
        clean-clone ``make signoff`` of eff1964, which signed off every block
        with its own checks (run signoff16_1100_first, section 6), and
-       ``release-unchanged-bad`` rejected a changed DEF there
+       ``release-unchanged-bad`` rejected a changed DEF there; at the
+       release commit of 1.3 (6ba4acf) the clean-clone ``make signoff``
+       held all seven hashes, release 1.3's grade netlist and final DEF
+       among them, and rejected the changed DEF (run signoff_release13_clean,
+       release record of 1.3, section 10)
 
 2 Later cases
 =============

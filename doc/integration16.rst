@@ -467,8 +467,8 @@ section 6).
 The SDCs have the form of section 8, one file a mode at 909 ps (5 ns in
 shift). Read in a fresh OpenSTA session with the kit's Liberty of the
 corner, the macros' Liberty, the hand-off netlist and the corner's SPEF,
-each gives the sign-off's slack at every one of the 39,053 endpoints within
-0.004 ps (``make handoff-sdc-check CONFIG=ardrossan16_1100``, 12 sessions).
+each gives the sign-off's slack at every endpoint (36,268 in func, 36,286 in
+mbist, 39,053 in capture and shift) within 0.004 ps (``make handoff-sdc-check CONFIG=ardrossan16_1100``, 12 sessions).
 The worst slack of each mode:
 
 =======  =================  =================

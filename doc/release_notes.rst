@@ -473,7 +473,8 @@ follows.
 7.2 Delivery of 1.3
 -------------------
 
-Release 1.3 is the layout of ``ardrossan16_1100`` whose synthesized netlist
+Release 1.3 is commit 6ba4acf. It delivers the layout of
+``ardrossan16_1100`` whose synthesized netlist
 and final DEF ``runs/release_1_3.sha256`` gives by SHA-256 (210c77be... and
 3ca8dc4e...): the layout of the frozen RTL of 5e61643, signed off by run
 ``signoff16_1100_release`` at commit 71aae1e. ``make handoff
@@ -502,7 +503,7 @@ Target                              Specification          1.2 ECO 1          1.
 Clock period                        1 ns; 909 ps (grade)   1,000 ps           909 ps
 Setup at SS, every mode             0 ps                   +57.2 ps           +48.1 ps
 Hold at FF, every mode              0 ps                   +12.2 ps           +9.6 ps
-Ports without a pin register,       0 ps                   none               ``cand_ready`` +64.8 /
+Ports without a pin register,       0 ps                   not read           ``cand_ready`` +64.8 /
 func, setup SS / hold FF                                                      +20.3, ``dec_ready``
                                                                               +73.0 / +18.5,
                                                                               ``mbist_fail`` +267.6 /
@@ -566,8 +567,10 @@ their make calls bring what they need up to date first.
 ``make signoff`` builds ``ardrossan``, ``ardrossan16``, ``ardrossan16eco1``
 and ``ardrossan16_1100`` from the RTL to the GDS, runs the whole sign-off and
 the own checks of each, and then ``make release-unchanged`` with its bad
-case. Its time from a fresh clone is given in the run record *Release 1.3:
-the 1.1 GHz grade*, section 10.
+case. From a fresh clone of the release commit 6ba4acf, with an empty HOME
+and 8 threads, it took 1 h 44 min and ended SIGNOFF PASS for all four
+blocks with every own check and release hash (run record *Release 1.3: the
+1.1 GHz grade*, section 10).
 
 7.6 Known limits of 1.3
 -----------------------

@@ -18,13 +18,17 @@ the outline goal, ``die_area_um2`` at most 39,122, from the RTL freeze
 record; the project's copy equals the lock and ``signoff lock`` passes
 (LOCK PASS, 45 files).
 
-``make CONFIG=ardrossan16_1100 gds timing`` at commit 71aae1e synthesized
-the grade again, since the build folder had no synthesis stamp yet, and got
-the same netlist (SHA-256 210c77be...). Every layout stage then found its
-inputs unchanged, so the final DEF is the layout of the first whole run
-(SHA-256 3ca8dc4e...), which a clean clone of eff1964 had also built. The
-release run was ``signoff run signoff/ardrossan16_1100.toml --release -j 8``
-in the project checkout at 71aae1e, and took 21 min 54 s.
+The project checkout's build folder started from a copy of the build
+folder of the clean clone recorded in run ``signoff16_1100_first``, section
+6 (built at eff1964, the grade again at 1318ace). ``make
+CONFIG=ardrossan16_1100 gds timing`` at commit 71aae1e synthesized the grade
+again, since that folder had no synthesis stamp yet, and got the same
+netlist (SHA-256 210c77be...). Every layout stage then found its inputs
+unchanged by their content stamps, so the final DEF is the layout of the
+first whole run (SHA-256 3ca8dc4e...). The release run was ``signoff run
+signoff/ardrossan16_1100.toml --release -j 8`` in the project checkout at
+71aae1e, and took 21 min 54 s. Section 10 rebuilds everything from a fresh
+clone of the release commit.
 
 2 Verdict of the release run
 ============================
@@ -294,12 +298,17 @@ interface's edge), and the GDS check passed: top cell ``ardrossan``, 327 pin
 labels, 17 macros as references of 3 cells placed as the DEF and the MBIST
 group map of *Ardrossan-MD integration notes at 16 lanes* give. The views'
 worst slack, written in their sessions, was +48.0 / +170.2 / +221.5 ps setup
-and +28.1 / +20.2 / +9.7 ps hold at SS / TT / FF.
+and +28.1 / +20.2 / +9.7 ps hold at SS / TT / FF. The bad cases of both
+checks were each rejected for their own fault (34 s): a copy of the group
+map that gives the rate table the wrong macro, a GDS with the
+``mbist_done`` label renamed, a DEF with ``dec_data[0]`` moved to the west
+edge and a LEF with ``clk`` on M4.
 
 ``make CONFIG=ardrossan16_1100 handoff-sdc-check`` read each mode's SDC at
 each corner in a fresh OpenSTA session with the kit's Liberty, the macros'
-Liberty, the hand-off netlist and SPEF (12 sessions): every one of the 39,053
-endpoints came within 0.004 ps of the sign-off's slack, and each session's
+Liberty, the hand-off netlist and SPEF (12 sessions): every endpoint (36,268
+in func, 36,286 in mbist, 39,053 in capture and shift) came within 0.004 ps
+of the sign-off's slack, and each session's
 mean clock arrival equalled the sign-off's. ``handoff-views-check`` put each
 Liberty view in a wrapper with the BUFx4 driver at every input and the
 budgets from the stated arrivals: no port is negative at any corner. Against
@@ -326,9 +335,47 @@ project's own OpenSTA sessions, whose worst figures equal the sign-off's.
 10 Clean checkout
 =================
 
-The one ``make signoff`` of the release, from a fresh clone of the release
-commit with an empty HOME and 8 threads, rebuilds the four blocks from the
-RTL, signs each off, runs every own check and then ``make
-release-unchanged`` with its bad case. It runs after the commit that adds
-this record, and its wall time and verdict lines are added here when it
-ends.
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran once, uninterrupted, in a
+fresh clone of the release commit 6ba4acf with an empty build folder and an
+empty HOME, alone on the machine. It rebuilt the four blocks from the RTL to
+the GDS, signed each off, ran every own check of each, and then ``make
+release-unchanged`` and its bad case, in 1 h 44 min 3 s, and exited 0. The
+clone lay beside the project checkout, so the lock check had the lock to
+compare and passed for each block.
+
+.. code-block:: text
+
+   SIGNOFF PASS ardrossan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ardrossan16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ardrossan16eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ardrossan16_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   build/synth/ardrossan.v: OK
+   build/flow/final.def: OK
+   build/ardrossan16/synth/ardrossan.v: OK
+   build/ardrossan16/flow/final.def: OK
+   build/ardrossan16eco1/flow/final.def: OK
+   build/ardrossan16_1100/synth/ardrossan.v: OK
+   build/ardrossan16_1100/flow/final.def: OK
+   build/checks/release_bad/final.def: FAILED
+   changed DEF rejected as expected
+
+======================  ==========================================  ===============
+Block                   Sign-off                                    Own checks
+======================  ==========================================  ===============
+``ardrossan``           SIGNOFF PASS, 29 passed                     12 of 12 pass
+``ardrossan16``         SIGNOFF PASS, 29 passed                     13 of 13 pass
+``ardrossan16eco1``     SIGNOFF PASS, 30 passed                     14 of 14 pass
+``ardrossan16_1100``    SIGNOFF PASS, 29 passed                     14 of 14 pass
+======================  ==========================================  ===============
+
+Each block's record check passed 21 of 21 against the committed rows. The
+release hashes held all seven files: release 1.0's 8-lane netlist and DEF,
+release 1.1's base netlist, release 1.2's final DEFs of the base and of the
+ECO'd block, and release 1.3's netlist and final DEF of the grade, so the
+clean checkout builds the grade's layout of the release run byte for byte.
+The grade's figures there equal those of the release run and of this
+record: setup +48.1 ps, hold +9.6 ps, drop 1.68%, 82,951 cells, die area
+39,121.6 um2, macro-pin slack 274.3 ps in and 456.0 ps out, SLVT 7.70%.
+Without ``--release`` the mutant check counts the case testbench too, so the
+grade's draw gave 28 of 30 there. The base's own macro-slack check gave
+411.3 ps in and 524.1 ps out, as in run ``signoff_clean_eff1964``.

@@ -46,3 +46,4 @@ ir_estimate16_1100,2026-12-22,5e61643 (base rebuilt at eff1964),6_detail of the 
 signoff16_1100_first,2026-12-22,5e61643 (built at 1ba477b),final of the 1.1 GHz grade (first whole run SIGNOFF PASS 28 passed; recorded; no die-area goal yet),48.1,0.0,9.6,0,0,13324.6,54.33,56.05
 signoff_clean_eff1964,2026-12-22,eff1964 (grade again at 1318ace),final of all four blocks from a clean clone (make signoff; 8-lane/base/ECO'd SIGNOFF PASS; grade SIGNOFF FAIL on record alone with no committed row; at 1318ace grade SIGNOFF PASS 28 with record 21 of 21; every own check passed; release hashes OK),48.1 (grade),0.0 (grade),9.6 (grade),0,0,13324.6 (grade),54.33 (grade),56.05 (grade)
 signoff16_1100_release,2026-12-23,71aae1e (layout of 5e61643),final of the 1.1 GHz grade (release run SIGNOFF PASS 29 passed with the outline goal; record 21 of 21; own checks 14 of 14),48.1,0.0,9.6,0,0,13324.6,54.33,56.05
+signoff_release13_clean,2026-12-23,6ba4acf,final of all four blocks from a clean clone (make signoff 1 h 44 min; 8-lane 29 / base 29 / ECOd 30 / grade 29 passed and all SIGNOFF PASS; own checks 12/13/14/14; release hashes 7 of 7 OK; bad case rejected),48.1 (grade),0.0 (grade),9.6 (grade),0,0,13324.6 (grade),54.33 (grade),56.05 (grade)

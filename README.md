@@ -110,7 +110,13 @@ Release 1.3 is the grade's layout, signed off by run `signoff16_1100_release`
 hash in [runs/release_1_3.sha256](runs/release_1_3.sha256)). It ended
 **SIGNOFF PASS** with 29 checks passed under the release bars and the grade's
 locked limits with their outline goal, and every own check of the grade
-passed on its layout. The first whole run, `signoff16_1100_first` (record
+passed on its layout. `make signoff` in a fresh clone of the release commit
+6ba4acf, with an empty HOME and 8 threads, rebuilt all four blocks from the
+RTL in 1 h 44 min and ended **SIGNOFF PASS** for each (29, 29, 30 and 29
+checks passed), with every own check passing (12, 13, 14 and 14), all seven
+release hashes of releases 1.0 to 1.3 holding and the bad case rejected; the
+grade's figures in this README equal that run's (release record, section
+10). The first whole run, `signoff16_1100_first` (record
 [runs/signoff16_1100_first.rst](runs/signoff16_1100_first.rst)), gave the
 same figures, before the outline goal joined the limits. The table above
 gives the grade's figures beside the other releases, and this one what is
@@ -191,9 +197,10 @@ constraint and view checks and their bad cases, the GDS check, the
 integration notes of the grade (section 11: clock per corner, port budgets
 and slack at each interface, supply pins and feed points, power at the
 workload and at full access, drop left for the pipe, scan chains, and how
-the grade differs from the base), release notes 1.3, and release 1.3's
-hashes in `make release-unchanged`. Review rows F1 to F6 have their final
-results.
+the grade differs from the base), release notes 1.3, release 1.3's hashes in
+`make release-unchanged`, and the one clean-checkout `make signoff` of the
+release commit 6ba4acf (four blocks SIGNOFF PASS, every own check, seven
+hashes, 1 h 44 min). Review rows F1 to F6 have their final results.
 
 [signoff/pending](signoff/pending) holds no row. The figures in this README
 come from the layouts of commit 0a060ce (release 1.2; 94f1c87 builds the
