@@ -293,8 +293,9 @@ and run `make CONFIG=ardrossan16 gds`.
 
 CI runs these checks on every landing (`.ci/run`, which calls `make ci`).
 Alone on this machine, in a clean clone of commit 9aff762 with an empty HOME,
-it passed its 32 steps in 5 min 6 s (6 min 22 s at 05a1a12) (at eff1964, before the document check,
-its 30 steps took 13 min 17 s beside three timing sessions of 2 threads). The longest steps
+it passed its 32 steps in 5 min 6 s (6 min 22 s at 05a1a12; at eff1964,
+before the document check, its 30 steps took 13 min 17 s beside three
+timing sessions of 2 threads). The longest steps
 run side by side in background groups of 4 to 6 threads each: the 8-lane
 function run (347 s) and the early runs on the placed 8-lane block and base
 (312 and 322 s).
