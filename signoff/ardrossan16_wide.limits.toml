@@ -107,3 +107,9 @@ max = 40
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 15999
+
+# outline at the settled RTL: 54% utilization after macros and 1.5 um
+# halos, three times as wide as high (die 342.63 x 114.21 um)
+[[goal]]
+figure = "die_area_um2"
+max = 39132
