@@ -175,6 +175,18 @@ crossing-report: $(FLOW_DIR)/6_detail.odb flow/report_crossings.tcl
 	@$(call layout,flow/report_crossings.tcl) || { tail -n 30 $(LOGS)/report_crossings.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/crossings_func.rpt
 
+# Where each unit's cells landed in the final placement: x span and area in
+# the west strip, channels, east strip and band (scripts/unit_areas.py)
+UNIT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: unit-placement
+unit-placement:
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON) scripts/unit_areas.py --placement --def $(FLOW_DIR)/final.def \
+	    $(foreach vt,R L SL,--lef $(UNIT_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,--macro-lef $(UNIT_KIT_LEF)/$(macro).lef) \
+	    > $(FLOW_DIR)/reports/unit_placement.txt
+	@cat $(FLOW_DIR)/reports/unit_placement.txt
+
 check-constraints: $(FLOW_DIR)/6_detail.odb
 	@$(call layout,flow/check_constraints.tcl) \
 	    || { grep -E "^(ERROR|FAIL|Warning)" $(LOGS)/check_constraints.log; exit 1; }

@@ -1037,6 +1037,60 @@ placement region, drew their nets across the die and the route failed, so
 no unit is held by region (run record *Global route of the low-row
 derivative*).
 
+The sizing table sizes channels and assigns no cells: no unit is held to
+its pair, its channel or its stretch of band. The next table gives where
+each unit's cells landed in the released placement, from the final DEF of
+run ``signoff16_wide_release`` by ``make CONFIG=ardrossan16_wide
+unit-placement`` (``scripts/unit_areas.py --placement``, with the unit
+mapping of the sizing: cells without a hierarchical name take the unit of
+most of their neighbours). The x span holds the middle 80% of a unit's
+area; the parts are those of the macros in the DEF with their 1.5 um halos:
+the west strip (x below 24.42 um), the channels between the ten columns,
+the east strip (x from 309.82 um) and the band below the columns. Units of
+less than 100 um2 are left out of the table; the report lists them all.
+
+==============================  ==========  ===========  ========  ========  ========  ========
+Unit                            Area (um2)  x span (um)  West      Channels  East      Band
+                                                         (um2)     (um2)     (um2)     (um2)
+==============================  ==========  ===========  ========  ========  ========  ========
+Tree selector                   3,367.8     35 to 332    7.1       906.2     934.1     1,520.4
+MV list builder                 2,547.6     260 to 311   0         1,872.4   312.7     362.5
+Rate estimator                  956.1       84 to 234    0         323.9     0         632.1
+Grid wrappers                   949.5       97 to 180    0         935.0     0         14.5
+Current buffers                 687.2       24 to 54     73.9      613.2     0         0.2
+Pixel lanes                     666.7       7 to 22      664.9     1.6       0         0.2
+Configuration set active 0      555.4       126 to 193   0         190.4     0         364.9
+Configuration set stream 0      485.6       136 to 186   0         172.5     0         313.1
+Configuration set active 1      443.9       125 to 193   0         152.7     0         291.1
+Configuration set stream 1      422.3       135 to 186   0         146.3     0         276.0
+Header pipe to the east         263.4       107 to 227   0         207.9     0         55.5
+Decision egress                 257.6       301 to 320   0         1.4       60.8      195.4
+Candidate egress                253.2       224 to 240   0         11.8      0         241.4
+Ingress control                 247.4       4 to 204     108.4     82.1      0         56.9
+Taps                            191.3       24 to 325    19.2      107.1     29.2      35.8
+Without a named neighbour       156.1       41 to 314    10.0      64.8      17.5      63.8
+Spares                          138.2       24 to 319    12.1      69.6      15.7      40.7
+Status pipe to the tree         135.0       14 to 35     119.0     11.4      0         4.7
+List pipe to the front          134.3       242 to 257   0         0         0         134.3
+Tree unit's own logic           131.9       223 to 267   0         64.7      0         67.1
+All cells, fill aside           13,303.3                 1,014.5   6,134.2   1,370.1   4,784.5
+==============================  ==========  ===========  ========  ========  ========  ========
+
+The placer keeps each unit near the macros and pins that its nets reach,
+not in the stretch that the sizing gave it. The pixel lanes fill the west
+strip beside the ingress pins; the configuration sets sit in the band and
+channels at x 125 to 193 um, between the columns whose units read them,
+and not in the east strip that the sizing reserved for them; the tree
+selector spreads over the whole width, with 45% of it in the band. The east
+strip (29.57 um wide above the band, 2,663 um2) holds 1,370 um2: the tree
+selector's decision end (934 um2), the MV list builder's east end beside
+the above stores (313 um2) and part of the decision egress at the east pins
+(61 um2), with taps and spares. By height its north third (y 83.1 to
+113.1 um) is 20.8% full and the two thirds below 66 to 67%, which is the
+nearly empty north-east corner of the placed density map: nothing that
+reads a macro or a pin lies there, since the nearest column and the
+decision pins are to the west and south.
+
 13.3 Pins and clock
 -------------------
 
