@@ -256,6 +256,9 @@ include scripts/unit.mk
 # Spare cell map and its check
 include scripts/spares.mk
 
+# Supply feed points of the low-row derivative
+include scripts/feed_points.mk
+
 # Floorplan picture and placed density map
 include scripts/pictures.mk
 
