@@ -15,11 +15,12 @@ HANDOFF_LEF       ?= $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_GDS       ?= $(HANDOFF_DIR)/$(TOP).gds
 HANDOFF_KIT       ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_MACROS    ?= $(or $(MACROS),fakeram_256x128 fakeram_256x64 fakeram7_256x32)
-# The 16-lane blocks share one MBIST group map; the 1.1 GHz grade has an
-# outline of its own, so its pins stand in a list of their own
-GROUP_MAP         ?= $(if $(filter ardrossan16 ardrossan16eco1 ardrossan16_1100,$(CONFIG)),doc/integration16.rst,doc/integration.rst)
-PIN_LIST          ?= $(if $(filter ardrossan16 ardrossan16eco1,$(CONFIG)),doc/pin_list16.rst,$(if $(filter ardrossan16_1100,$(CONFIG)),doc/pin_list16_1100.rst,doc/pin_list.rst))
-PIN_LIST_TITLE    ?= $(if $(filter ardrossan16 ardrossan16eco1,$(CONFIG)),Ardrossan-MD pin list at 16 lanes,$(if $(filter ardrossan16_1100,$(CONFIG)),Ardrossan-MD pin list of the 1.1 GHz grade))
+# The 16-lane blocks share one MBIST group map; the 1.1 GHz grade and the
+# low-row derivative have outlines of their own, so their pins stand in
+# lists of their own
+GROUP_MAP         ?= $(if $(filter ardrossan16 ardrossan16eco1 ardrossan16_1100 ardrossan16_wide,$(CONFIG)),doc/integration16.rst,doc/integration.rst)
+PIN_LIST          ?= $(if $(filter ardrossan16 ardrossan16eco1,$(CONFIG)),doc/pin_list16.rst,$(if $(filter ardrossan16_1100,$(CONFIG)),doc/pin_list16_1100.rst,$(if $(filter ardrossan16_wide,$(CONFIG)),doc/pin_list16_wide.rst,doc/pin_list.rst)))
+PIN_LIST_TITLE    ?= $(if $(filter ardrossan16 ardrossan16eco1,$(CONFIG)),Ardrossan-MD pin list at 16 lanes,$(if $(filter ardrossan16_1100,$(CONFIG)),Ardrossan-MD pin list of the 1.1 GHz grade,$(if $(filter ardrossan16_wide,$(CONFIG)),Ardrossan-MD pin list of the low-row derivative)))
 PIN_LIST_COMMIT   ?= $(shell git rev-parse --short HEAD)
 SDC_MODES          = func mbist capture shift
 comma             := ,
