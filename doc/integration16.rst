@@ -83,6 +83,14 @@ pipe, the clock at the block's ``clk`` pin must lead the clock of the
 neighbouring registers by the mean arrival of the corner, which is 12 ps
 (SS) to 9 ps (FF) shorter than at 8 lanes.
 
+Both clock figures of the 16-lane base of release 1.1 are means, not the
+latest arrival. The table's 250.4 ps is the project's clock check: the mean
+over the register clock pins of the arrival midway between early and late.
+The sign-off's clocks check gives its own mean arrival, 250.5 ps at SS (run
+``signoff16_release``), on the same parasitics; the README and the release
+record of 1.1 quote that one. The latest clock pin, 292.1 ps at SS, is a
+macro's, at the top of the arrival range.
+
 4 Reset and boot self-test
 ==========================
 

@@ -65,7 +65,7 @@ Target                                  Specification                     Measur
 Setup at SS, every mode                 0 ps                              +64.0 ps (shift +2,515.4 ps)
 Hold at FF, every mode                  0 ps                              +11.4 ps
 Macro pin setup slack, func, SS         50 ps                             416.5 ps input, 545.9 ps output (estimates)
-Clock skew / insertion, SS              sign-off clocks check             31.7 ps / 262.5 ps
+Clock skew / mean arrival, SS           sign-off clocks check             31.7 ps / 262.5 ps
 Superblock interval at 8 lanes          6,728 cycles                      6,658
 Decision latency                        96 cycles                         49
 List loop                               40 cycles                         8
@@ -189,7 +189,7 @@ Target                                  Specification                     Measur
 Setup at SS, every mode                 0 ps                              +54.2 ps (shift +2,507.0 ps)
 Hold at FF, every mode                  0 ps                              +12.1 ps
 Macro pin setup slack, func, SS         50 ps                             438.8 ps input, 512.1 ps output (estimates)
-Clock skew / insertion, SS              sign-off clocks check             37.9 ps / 250.5 ps
+Clock skew / mean arrival, SS           sign-off clocks check             37.9 ps / 250.5 ps
 Superblock interval at 16 lanes         3,400 cycles                      3,330
 Decision latency                        96 cycles                         48
 List loop                               40 cycles                         8
@@ -241,8 +241,12 @@ writes give 42 cycles, which the check rejects.
   decision egress) and 102 (the rate estimator's start) survive too, 18 of
   20 caught against the bar of 14. At a release the sign-off command counts
   the design's own testbench alone, which catches 27 of 30, because mutant 17
-  is caught by the variance case alone. Control mutant 108, which survives
-  at 8 lanes, is set aside by the sign-off command's rule at 16 lanes.
+  is caught by the variance case alone. Control mutant 108 (the ingress
+  control's table-write decode stuck at 1), which survives at 8 lanes, is
+  proved equivalent at 16 lanes: the sign-off command's proof finds that it
+  changes no output there, so its draw replaces it. Run ``mutants16_108``
+  (the mutant check alone on the 16-lane base) shows it with the verdict
+  ``equivalent``, beside mutant 96; neither is set aside.
 * Capture mode specifies the records' framing but not their tree or fields,
   as at 8 lanes.
 * The worst setup path at SS (+54.2 ps) runs through the lane reduction, and
@@ -368,7 +372,7 @@ Hold at FF, every mode              0 ps                   +12.1 ps         +12.
 Setup at SS, paths of ECO 1         0 ps                                                       +103.4 ps
 Hold at FF, paths of ECO 1          0 ps                                                       +35.2 ps
 Clock skew, SS                      sign-off clocks check  37.9 ps          27.4 ps            27.4 ps
-Mean clock arrival, SS              none                   250.4 ps         271.9 ps           271.9 ps
+Mean clock arrival, SS (sign-off)   none                   250.5 ps         271.9 ps           271.9 ps
 Superblock interval at 16 lanes     3,400 cycles           3,330            3,330              3,330
 Decision latency                    96 cycles              48               48                 48
 List loop                           40 cycles              8                8                  8
@@ -547,7 +551,7 @@ func, setup SS / hold FF                                                      +2
                                                                               +44.0 ps
 Macro pin setup slack, func, SS     50 ps                  411.3 / 524.1 ps   274.3 / 456.0 ps
                                                            (base)             in / out
-Clock skew / mean arrival, SS       sign-off clocks check  27.4 / 271.9 ps    27.9 / 272.5 ps
+Clock skew / mean arrival, SS       sign-off clocks check  27.4 / 271.9 ps    27.9 / 272.6 ps
 Superblock interval at 16 lanes     3,400 cycles           3,330              3,330
 Decision latency                    96 cycles              48                 48
 List loop                           40 cycles              8                  8

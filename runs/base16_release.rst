@@ -65,7 +65,7 @@ Synthesized cells                           63,615           63,615
 Placed cells                                78,302           79,617
 Utilization at placement (%)                54.24            54.77
 Scan chains (flops)                         1,558 or 1,559   1,565 or 1,566
-Clock insertion at SS (ps)                  250.4            271.9
+Mean clock arrival at SS, sign-off (ps)     250.5            271.9
 Clock skew (ps)                             37.9             27.4
 Spare clusters / cells                      none             86 / 1,032
 Farthest row point from a cluster (um)      none             18.7

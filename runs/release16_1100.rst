@@ -69,7 +69,7 @@ Clock period (ps)                           1,000             909
 Setup slack, worst mode, SS (ps)            +57.2             +48.1
 Hold slack, worst mode, FF (ps)             +12.2             +9.6
 Clock skew, sign-off (ps)                   27.4              27.9
-Mean clock arrival, SS (ps)                 271.9             272.5
+Mean clock arrival, SS, sign-off (ps)       271.9             272.6
 Static drop, VDD / VSS                      1.60%             1.68% / 1.66%
 Power at the workload (mW)                  113.4             124.6
 Of which clock / leakage (mW)               7.24 / 2.22       7.93 / 2.30

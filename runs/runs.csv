@@ -52,3 +52,4 @@ route16_wide,2026-12-23,a63d8c7,8_route_global of the low-row derivative (eight 
 signoff16_wide_first,2026-12-23,a63d8c7,final of the low-row derivative (first whole run SIGNOFF FAIL on record alone with no row; every other check passed; drop 1.55%),52.8,0.0,11.4,0,0,13112.1,54.33,56.06
 signoff16_wide_record,2026-12-23,a63d8c7,final of the low-row derivative (same layout with --record SIGNOFF PASS 28 passed; 19 figures recorded; no die-area goal yet),52.8,0.0,11.4,0,0,13112.1,54.33,56.06
 signoff_clean_c68a78c,2026-12-23,c68a78c,final of all five blocks from a clean clone (make signoff 2 h 20 min; 8-lane 29 / base 29 / ECOd 30 / grade 29 / low-row 29 passed and all SIGNOFF PASS; own checks 12/13/14/14/14; release hashes 7 of 7 OK; bad case rejected; low-row final DEF equal to the recorded run's),52.8 (low-row),0.0 (low-row),11.4 (low-row),0,0,13112.1 (low-row),54.33 (low-row),56.06 (low-row)
+mutants16_108,2026-12-23,137d5ba,mutant check alone on the 16-lane base (signoff run --only mutants; 5 min 22 s at 4 jobs; all 28 of 30 with survivors 15 and 19; control 18 of 20 with survivors 101 and 102; mutants 96 and 108 proved equivalent and replaced; none set aside),not run,not run,not run,not run,not run,not run,not run,not run

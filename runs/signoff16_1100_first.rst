@@ -58,7 +58,7 @@ SLVT share of placed cells                  0%               7.70%
 Utilization at placement (%)                54.77            54.33
 Die (um)                                    278.10 x 139.05  279.72 x 139.86
 Scan chains (flops)                         1,565 or 1,566   1,574 or 1,575
-Clock insertion at SS (ps)                  271.9            272.5
+Mean clock arrival at SS, sign-off (ps)     271.9            272.6
 Clock skew (ps)                             27.4             27.9
 Wire length (um)                            590,189          602,349
 ==========================================  ===============  ===============
@@ -107,7 +107,7 @@ Figure                               Bar         Grade
 Line coverage                        90%         100% (1,595 of 1,595)
 Branch coverage                      90%         99.8% (615 of 616)
 Mutants, all modules                 85%         93.3% (28 of 30, 3 proved equivalent)
-Mutants, control logic               70%         90% (18 of 20, 1 equivalent, 1 set aside)
+Mutants, control logic               70%         90% (18 of 20, 2 proved equivalent)
 ===================================  ==========  =========================================
 
 The one uncovered branch is ``partition_decision.sv`` line 44, as in the

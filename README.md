@@ -32,7 +32,7 @@ is met, and power is reported.
 | Setup at SS, every mode | 0 ps, 30 ps uncertainty, 5% OCV | +64.0 ps | +54.2 ps | +57.2 ps | +48.1 ps at 909 ps | +52.8 ps |
 | Hold at FF, every mode | 0 ps, 8 ps uncertainty | +11.4 ps | +12.1 ps | +12.2 ps | +9.6 ps | +11.4 ps |
 | Macro pin setup slack in / out, func, SS | 50 ps | 416.5 / 545.9 ps | 438.8 / 512.1 ps | 411.3 / 524.1 ps (base) | 274.3 / 456.0 ps | 468.3 / 555.7 ps |
-| Clock skew / insertion, SS | sign-off clocks check | 31.7 / 262.5 ps | 37.9 / 250.5 ps | 27.4 / 271.9 ps | 27.9 / 272.5 ps | 28.7 / 248.0 ps |
+| Clock skew / mean arrival, SS | sign-off clocks check | 31.7 / 262.5 ps | 37.9 / 250.5 ps | 27.4 / 271.9 ps | 27.9 / 272.6 ps | 28.7 / 248.0 ps |
 | Superblock interval | 13 x 4,096 / lanes + 72 cycles | 6,658 of 6,728 | 3,330 of 3,400 | 3,330 of 3,400 | 3,330 of 3,400 | 3,330 of 3,400 |
 | Decision latency | 96 cycles | 49 | 48 | 48 | 48 | 48 |
 | List loop | 40 cycles | 8 | 8 | 8 | 8 | 8 |
