@@ -187,6 +187,12 @@ unit-placement:
 	    > $(FLOW_DIR)/reports/unit_placement.txt
 	@cat $(FLOW_DIR)/reports/unit_placement.txt
 
+# M7 tracks that the supply straps leave free over the block, and the share
+# of M7 track length that the block's own signal wires take
+.PHONY: m7-tracks
+m7-tracks:
+	$(PYTHON) scripts/m7_tracks.py --def $(FLOW_DIR)/final.def
+
 check-constraints: $(FLOW_DIR)/6_detail.odb
 	@$(call layout,flow/check_constraints.tcl) \
 	    || { grep -E "^(ERROR|FAIL|Warning)" $(LOGS)/check_constraints.log; exit 1; }
