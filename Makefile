@@ -323,11 +323,13 @@ signoff-config: gds $(if $(ECO_BASE),,timing)
 
 # The 8-lane netlist and final DEF against release 1.0's, the 16-lane base's
 # synthesized netlist against release 1.1's, the final DEFs of the base and
-# of the ECO'd block against release 1.2's, and the 1.1 GHz grade's
-# synthesized netlist and final DEF against release 1.3's, by SHA-256. The
-# bad case compares a copy of the DEF with one line changed, which must fail.
+# of the ECO'd block against release 1.2's, the 1.1 GHz grade's
+# synthesized netlist and final DEF against release 1.3's, and the low-row
+# derivative's synthesized netlist and final DEF against release 1.4's, by
+# SHA-256. The bad case compares a copy of the DEF with one line changed,
+# which must fail.
 RELEASE_HASHES ?= runs/release_1_0.sha256
-BASE_HASHES    ?= runs/release_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256
+BASE_HASHES    ?= runs/release_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256 runs/release_1_4.sha256
 
 release-unchanged:
 	sha256sum --check $(RELEASE_HASHES) $(BASE_HASHES)
