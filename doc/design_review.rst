@@ -386,7 +386,14 @@ derivative (specification, section 13).
      - passed: floorplan estimate 2.76% with the base's grid, 1.26% with
        two more M7 pairs per pitch over the core; 1.06% at placement, so no
        second strengthening; sign-off 1.55% (10.9 mV) on the worst rail
-       (runs trial16_wide at 73bca32 and signoff16_wide_first at a63d8c7)
+       (runs trial16_wide at 73bca32 and signoff16_wide_first at a63d8c7);
+       release run signoff16_wide_release (137d5ba): 1.554% on VDD and
+       1.493% on VSS, 0.45% left for the pipe, the 186 feed points a rail
+       held to the layout by the own check feed-points-check. The same
+       layout fed at other rows passes at offsets +10.8, +31.9 and -10.8
+       um (0.84 to 1.08%) and fails at -5.9 um (2.25%) or with one row
+       lost (2.19%), runs feed_shift_*; the pipe keeps the base's offset,
+       as the specification fixes it
    * - G2
      - The south band keeps a third of the rows and must carry about
        4,000 um2 of cells at 54%, but the plan gave it only the crossing
@@ -406,7 +413,12 @@ derivative (specification, section 13).
        at 54.1% and the rest at 54.4% of their free area; bad cases fail
        on each new rule (run trial16_wide, 73bca32). The placer does not
        keep units to their stretches, and a region for the configuration
-       sets failed at global route (run route16_wide)
+       sets failed at global route (run route16_wide). On the released
+       placement the band holds 4,785 um2 of cells, the channels 6,134,
+       the west strip 1,015 and the east strip 1,370, whose north third is
+       20.8% full (specification, section 13.2; run signoff16_wide_release,
+       ``make unit-placement``); the block signs off with +52.8 ps of setup
+       at SS and no routing violation
    * - G3
      - A core of 336 x 112 um with the base's margins gives a die of
        340 x 114 um, 2.98 to 1, which fails a one-row aspect check on the
@@ -418,7 +430,9 @@ derivative (specification, section 13).
        with its bad case; the outline table of specification section 13.1.
      - passed: die 342.63 x 114.21 um and core 336.15 x 112.05 um, both
        3.00 to 1; the bad case at 2.90 to 1 fails (run trial16_wide,
-       73bca32)
+       73bca32); the release run's goals check holds the die area to the
+       outline goal, 39,131.77 against at most 39,132 um2 (run
+       signoff16_wide_release, 137d5ba)
 
 2 Later cases
 =============

@@ -590,10 +590,22 @@ lower than the base's (*Ardrossan-MD specification*, section 13). Its cell
 name, ports, pin order, edges and layers, modes, memories, MBIST group map
 (section 4), self-test, scan modes, CONTROL register and port budgets are
 those of the block that release 1.2 delivers. Its die, pin positions, clock,
-supply pins and spare map are its own. The figures below come from its
-sign-off run ``signoff16_wide_record`` on the layout of commit a63d8c7 and
-from the project's checks on that run. The block is signed off but not yet
-released, so its hand-off views and pin list follow at its release.
+supply pins, feed points and spare map are its own. Release 1.4 delivers
+it. The figures below come from its release run ``signoff16_wide_release``
+on the layout of the recorded run (commit a63d8c7, RTL of 73bca32) and from
+the project's checks on that run (*Ardrossan-MD release notes*, section 8).
+
+``make handoff CONFIG=ardrossan16_wide`` builds the views of section 1 under
+``build/ardrossan16_wide/handoff``: GDS, LEF, Liberty at SS, TT and FF (each
+written in a session of its own corner), the routed netlist, SPEF at each
+corner, the four mode SDCs at 1.0 GHz (5 ns in shift), the block's own
+spare map (``spare_map.csv``, 103 clusters, none used) and its feed points
+(``feed_points.csv``, section 12.4). The pin list is *Ardrossan-MD pin list
+of the low-row derivative*, generated from the block's final DEF and checked
+against its LEF abstract. The GDS check found the one top cell
+``ardrossan``, its 327 pin labels as in the block's LEF, and the 17 macro
+references where the block's DEF places the instances of the group map of
+section 4.
 
 12.1 Outline and pins
 ---------------------
@@ -630,9 +642,22 @@ TT      182.6               171.1 to 207.4            25.8               +4.0 to
 FF      146.6               135.1 to 170.1            25.4               +1.9 to +23.5
 ======  ==================  ========================  =================  ======================
 
+The sign-off's clocks check gives the same means, 248.0 / 182.6 / 146.6 ps
+at SS / TT / FF in func and mbist (247.9 / 182.5 / 146.4 in capture and
+shift), with a register skew of 28.7 ps at SS.
 The mean arrival at SS is 23.9 ps earlier than the base's 271.9 ps, so the
 clock at the block's ``clk`` pin must lead the neighbouring registers by
-less. The port registers lie within 11.8 ps of the mean.
+less: by 248.0 ps at SS, 182.6 ps at TT and 146.6 ps at FF. The port
+registers lie within 11.8 ps of the mean. The func SDC of the hand-off
+states the reference registers below, in the form of section 8.
+
+======  ==========  =========  =========  ======================================================
+Corner  Early (ps)  Late (ps)  Mean (ps)  Reference register clock pin
+======  ==========  =========  =========  ======================================================
+SS      228.807     267.202    248.004    ``u_context.u_mvlist.sb_list[422]$_DFFE_PP_/CLK``
+TT      167.805     197.399    182.602    ``u_context.u_rate.lr[434]$_DFFE_PP_/CLK``
+FF      135.657     157.475    146.566    ``u_context.u_mvlist.above_raw[133]$_DFFE_PP_/CLK``
+======  ==========  =========  =========  ======================================================
 
 12.3 Port slack
 ---------------
@@ -658,10 +683,30 @@ South pins          ``mbist_done``                               +386.2      +66
 South pins          ``rst_n``                                    +352.3      +19.6
 ==================  ===========================================  ==========  =========
 
-The placer put the candidate egress registers near the tree selector, about
-220 um from the west pins, so ``cand_ready`` and ``cand_data`` cross the
-band. They keep the least setup margin of the block's ports and meet their
-budgets.
+The budgets are 500 ps outside the block for the ingress, 450 ps for the
+candidate egress and 400 ps for the decision egress and the south pins, of
+the 1,000 ps cycle. In mbist the figures equal func's; capture times the
+ready inputs with its own budget, and shift at 5 ns (run record *Release
+1.4: the low-row derivative*, section 6).
+
+The placer put the candidate egress registers at x = 220 to 237 um, beside
+the last stage of the list pipe that feeds them, about 220 um from the west
+pins, so ``cand_ready`` and ``cand_data`` cross the band: ``cand_ready``
+passes three repeaters along the band's south row. They keep the least
+setup margin of the block's ports and meet their budgets; a pipe that needs
+more than 78.9 ps of the block's side of that interface needs the egress
+moved west or a registered ``cand_ready`` (the run record gives both).
+
+Read in a fresh OpenSTA session with the kit's Liberty of the corner, the
+macros' Liberty, the hand-off netlist and the corner's SPEF, each mode's SDC
+gives the sign-off's slack at every endpoint within 1 ps (largest
+difference 0.000 ps). With the BUFx4_ASAP7_75t_R driver at every input, no
+port of any Liberty view has a negative setup or hold slack. Against the
+flat sign-off, the views read the hold of the ``in_side`` inputs up to
+8.4 ps better at SS (8.1 ps at TT and 6.0 ps at FF) and ``cand_data`` up to
+7.9 ps worse in setup. A pipe that times the block from the views alone
+should keep 8.4 ps of hold margin at the ``in_side`` inputs, or time them
+flat with the netlist and SPEF.
 
 12.4 Power and feed points
 --------------------------
@@ -675,6 +720,13 @@ south edge, 186 feed points a rail, and the drop analysis is fed there. No
 M8 row crosses the top 44 um of the block, which the denser straps feed
 from below.
 
+The feed points are a hand-off view of their own, ``feed_points.csv``
+(``doc/feed_points16_wide.csv`` in the project, written by
+``scripts/feed_points.py`` from the final DEF): one line a point with its
+rail, layer, x and y in um from the die's origin and the strap width. The
+sign-off's drop analysis is fed at exactly these points, which an own check
+holds.
+
 ================================================  ===============  ===============
 Figure                                            1.2 base         Low-row block
 ================================================  ===============  ===============
@@ -682,11 +734,66 @@ Power, workload run (mW)                          113.4            112.5
 Of which the logic (mW)                           22.9             21.9
 Of which the clock / leakage (mW)                 7.24 / 2.22      6.27 / 2.22
 Memories at full access (mW)                      42.5             42.5
+Drop case: logic at the workload and memories     65.4             64.4
+at full access (mW)
 Static drop, worst rail                           1.60% (11.2 mV)  1.55% (10.9 mV)
 Left for the pipe above M7                        0.40% (2.8 mV)   0.45% (3.1 mV)
 ================================================  ===============  ===============
 
-12.5 Scan and self-test
+The power rows come from the sign-off power run at the workload at TT, the
+macros by their views. The drop is judged with the 17 macros at full access
+(4.0 mW per 256x128, 2.5 mW per 256x64, 1.5 mW per 256x32) and the logic at
+the workload. Its worst point is at the north edge, x = 215.2 um, between
+the best-store and cost-table columns, 1.55% on ``VDD`` and 1.49% on
+``VSS``, so the pipe's grid must keep its own drop to the landing points
+within the 0.45% (3.1 mV) that is left of the 2% limit.
+
+The drop figure assumes the pipe's M8 rows at the base's offset. A move of
+that offset by one whole strap pitch, 50 um, lands the same two rows (the
+row at 69.1 um takes the place of the one at 19.1 um and the next row
+south comes up to 19.1 um), so the figure stands. A move by part of a pitch
+does not: the sign-off's drop check with the rows elsewhere on the same
+layout gave the figures below.
+
+=====================  =========================  ============
+Rows (um)              Pipe offset                Worst drop
+=====================  =========================  ============
+19.1, 69.1             the base's                 1.55%
+29.9, 79.9             +10.8 um                   0.96%
+51.0, 101.0            +31.9 um                   1.08%
+8.3, 58.3, 108.3       -10.8 um                   0.84%
+13.2, 63.2             -5.9 um                    2.25% (over)
+69.1 alone             the row at 19.1 lost       2.19% (over)
+=====================  =========================  ============
+
+The drop follows the distance from the upper row to the memories at the
+north edge. Offsets between -5.9 um and the base's were not run. The pipe
+therefore keeps its M8 offset at the base's, or at one of the offsets
+above that passed, and both rows whole over the block.
+
+12.5 Routing over the block
+---------------------------
+
+The block routes its signals on M2 to M7, and its supply straps are on M7.
+Three strap pairs in every 10.8 um leave 3,494 of the 5,354 M7 tracks over
+the block free of straps (65.3%, 110 of 169 in each 10.8 um), against
+3,838 of 4,345 (88.3%, 149 of 169) over the base (``make m7-tracks``). The
+block's own M7 signal wires take 4.2% of the M7 track length (base 4.5%),
+and the LEF abstract obstructs them and the straps shape by shape, so the
+pipe has about 26% fewer M7 tracks per um over this block than over the
+base. M8 and M9 are the pipe's alone.
+
+The block's global route holds back less of two horizontal layers than the
+base's: M2 0.20 (base 0.25) and M4 none (base 0.05); M3 0.25, M5 0.10, M6
+0.05 and M7 0.15 are the base's. The base holds M2 and M4 back for the
+mouths of its narrow channels; this block's channels are 11 to 32 um wide,
+and with the base's reserves three gcell edges in the south band, each
+with free tracks, came out one track over, so the lower reserves were
+taken and detailed routing ended with no violation (run record *Global
+route of the low-row derivative*). These are the block's own routing
+settings and change nothing at its boundary.
+
+12.6 Scan and self-test
 -----------------------
 
 The block has the twelve scan chains of the base with its own 103 spare
@@ -699,7 +806,7 @@ self-test check on the routed netlist found a stuck-at fault in each of the
 17 macros on its own bit, with ``mbist_done`` 2,572 cycles after the release
 of ``rst_n``.
 
-12.6 Against the base
+12.7 Against the base
 ---------------------
 
 An integrator who places the low-row block where the base stood keeps the
@@ -711,11 +818,11 @@ number of scan chains. These differ:
   signal pin has new coordinates (section 12.1). The clock pin moves to the
   middle of the south edge, x = 171.324 um.
 * The supply straps are three times as dense and the pipe's M8 rows land at
-  two heights instead of three. M7 keeps fewer tracks over the block for
-  the pipe's own wiring.
-* The tree's insertion delay is 248.0 ps at SS against 271.9 ps, and the
-  hand-off SDC of the block's release will name its own reference
-  registers.
+  two heights instead of three, at the base's offset only (section 12.4).
+  M7 keeps 26% fewer free tracks over the block for the pipe's own wiring
+  (section 12.5).
+* The mean clock arrival is 248.0 ps at SS against 271.9 ps, and the
+  hand-off SDC names its own reference registers (section 12.2).
 * The chains hold 1,566 to 1,569 flops against 1,565 or 1,566, so a shift
   takes 3 more cycles, and the chains' sense follows the block's own
   netlist.

@@ -53,3 +53,9 @@ signoff16_wide_first,2026-12-23,a63d8c7,final of the low-row derivative (first w
 signoff16_wide_record,2026-12-23,a63d8c7,final of the low-row derivative (same layout with --record SIGNOFF PASS 28 passed; 19 figures recorded; no die-area goal yet),52.8,0.0,11.4,0,0,13112.1,54.33,56.06
 signoff_clean_c68a78c,2026-12-23,c68a78c,final of all five blocks from a clean clone (make signoff 2 h 20 min; 8-lane 29 / base 29 / ECOd 30 / grade 29 / low-row 29 passed and all SIGNOFF PASS; own checks 12/13/14/14/14; release hashes 7 of 7 OK; bad case rejected; low-row final DEF equal to the recorded run's),52.8 (low-row),0.0 (low-row),11.4 (low-row),0,0,13112.1 (low-row),54.33 (low-row),56.06 (low-row)
 mutants16_108,2026-12-23,137d5ba,mutant check alone on the 16-lane base (signoff run --only mutants; 5 min 22 s at 4 jobs; all 28 of 30 with survivors 15 and 19; control 18 of 20 with survivors 101 and 102; mutants 96 and 108 proved equivalent and replaced; none set aside),not run,not run,not run,not run,not run,not run,not run,not run
+signoff16_wide_release,2026-12-23,137d5ba,final of the low-row derivative (release run with --release and the outline goal SIGNOFF PASS 29 passed; goals 8 of 8 with die area 39131.77 against 39132; record 21 of 21; mutants at the release bars 27 of 30 and 18 of 20; drop 1.55%),52.8,0.0,11.4,0,0,13112.1,54.33,56.06
+feed_shift_13p2_63p2,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed rows at 13.2 and 63.2 um (pipe offset -5.9 um; FAIL drop 2.25% VDD and 2.22% VSS),not run,not run,not run,not run,not run,not run,not run,not run
+feed_shift_29p9_79p9,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed rows at 29.9 and 79.9 um (pipe offset +10.8 um; pass drop 0.96%),not run,not run,not run,not run,not run,not run,not run,not run
+feed_shift_51p0_101p0,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed rows at 51.0 and 101.0 um (pipe offset +31.9 um; pass drop 1.08%),not run,not run,not run,not run,not run,not run,not run,not run
+feed_shift_8p3_58p3_108p3,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed rows at 8.3 and 58.3 and 108.3 um (pipe offset -10.8 um; pass drop 0.84%),not run,not run,not run,not run,not run,not run,not run,not run
+feed_shift_69p1,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed row at 69.1 um alone (the row at 19.1 lost; FAIL drop 2.19% VDD),not run,not run,not run,not run,not run,not run,not run,not run
