@@ -1132,6 +1132,13 @@ The estimate at placement, 1.06%, matched the base's 1.08%, so the grid was
 not strengthened again before routing. M7 is not a clock layer. The drop
 at sign-off is given in section 13.6.
 
+The offset of the pipe's M8 rows is part of this specification, since the
+drop depends on it. A whole 50 um pitch lands the same rows. At other
+offsets the sign-off drop check on the released layout gave 0.84% to 1.08%
+at -10.8, +10.8 and +31.9 um, but 2.25% at -5.9 um, where the upper row
+lies farthest south, and 2.19% with the row at 19.1 um lost (integration
+notes at 16 lanes, section 12.4).
+
 13.5 Trial placement and RTL
 ----------------------------
 
