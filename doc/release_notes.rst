@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release_notes.rst
-.. Releases 1.0 to 1.3 of Ardrossan-MD
+.. Releases 1.0 to 1.4 of Ardrossan-MD
 .. ============================================================================
 
 ============================
@@ -22,7 +22,9 @@ which carries two 4K60 streams or one 8K30 stream (section 5). Release 1.2
 lays the derivative out again with spare cells and delivers it after metal
 ECO 1, which adds register CONTROL (section 6). Release 1.3 adds the 16-lane
 block with CONTROL as a speed grade at 1.1 GHz in an outline of its own
-(section 7). The 8-lane block stays at release 1.0.
+(section 7). Release 1.4 adds the low-row derivative, the same block at
+1.0 GHz in an outline three times as wide as high (section 8). The 8-lane
+block stays at release 1.0.
 
 2 Delivery of 1.0
 =================
@@ -771,4 +773,270 @@ eff1964  30     13 min 17 s, beside three timing sessions of 2 threads, before t
   margin there.
 * The grade is a full layout with all its masks of its own, not a metal
   change of release 1.2, and none of its spare cells is used yet.
+* signoff/pending holds no row.
+
+8 Release 1.4
+=============
+
+8.1 Changes against 1.2
+-----------------------
+
+Release 1.4 adds ``ardrossan16_wide``, the low-row derivative: the block
+that release 1.2 delivers, CONTROL included, at 1.0 GHz in a die of 342.63 x
+114.21 um, three to one, for a pipe row lower than the base's
+(specification, section 13). Its RTL is ECO 1's patched copy with no patch
+of its own, settled at commit 73bca32, so its function, interval (3,330
+cycles), decision latency (48) and list loop (8) are release 1.2's. The
+8-lane block, the base, the ECO'd block and the grade keep their RTL,
+constraints, netlists and layouts, which ``make release-unchanged`` holds
+to their releases by hash. Against 1.2 the derivative changes the
+following.
+
+* Outline: core 336.15 x 112.05 um (415 rows) from the block's own cell
+  area with taps and the 84 grid spare clusters at 54%; margins 3.24 um
+  east and west and 1.08 um north and south; die 342.63 x 114.21 um
+  (39,131.77 um2), 3.00 to 1. The die-area goal, at most 39,132 um2, is in
+  the block's locked limits, and ``signoff lock`` passes.
+* Macros and channels: the base's ten columns, orders and orientations,
+  flush with the north core edge over a south band 22.05 um high. Each
+  pair's channel is sized for the part of its units' area that its stretch
+  of band cannot hold at 54% (11.4 to 31.4 um), with an east strip of 26.9
+  um and a west strip of the rest. The sizing assigns no cells: the placer
+  keeps units by wire length (specification, section 13.2, with the table
+  of where each unit landed).
+* Pins and clock: the base's edges, layers and order, spread over the new
+  edges; the clock pin at the middle of the south edge, x = 171.324 um.
+* Grid and feed rows: the pipe's M8 rows at the base's offset land at 19.1
+  and 69.1 um only, so the block has two more M7 strap pairs in every 10.8
+  um over the whole core, 93 straps a rail. The sign-off drop check is fed
+  at the 186 points a rail where the two rows land, which are a hand-off
+  view of their own.
+* Route reserves: M2 0.20 and M4 none in the block's global route (base
+  0.25 and 0.05), since its channels are wide and the base's reserves left
+  three edges in the band one track over.
+* Spare cells: 103 clusters (84 on the grid, 19 for reach), none used, in
+  ``doc/spare_map16_wide.csv``.
+* Checks: the floorplan check holds the aspect on die and core, columns
+  flush north, channel and strip widths, the middle clock pin and the bus
+  order; ``feed-points-check`` holds the feed point view to the layout and
+  to the sign-off's sources; ``make unit-placement``, ``make m7-tracks``,
+  ``make drop-estimate``, ``make crossing-report`` and ``make
+  feed-shift-drop`` give the records' figures; ``make release-unchanged``
+  also holds the derivative's synthesized netlist and final DEF to
+  ``runs/release_1_4.sha256``, and ``make signoff`` builds and signs off all
+  five blocks.
+* Documents: specification section 13, integration notes at 16 lanes
+  section 12, *Ardrossan-MD pin list of the low-row derivative*, design
+  review rows G1 to G3, and corrections to earlier records (section 8.6).
+
+8.2 Delivery of 1.4
+-------------------
+
+Release 1.4 is the layout of ``ardrossan16_wide`` whose synthesized netlist
+and final DEF ``runs/release_1_4.sha256`` gives by SHA-256 (ee02d9bf... and
+fb67a8e8...), signed off by the release run ``signoff16_wide_release`` at
+commit 137d5ba (run record *Release 1.4: the low-row derivative*). The
+release check, ``make signoff`` from a clean clone, ran at commit 5a9ea03,
+whose build inputs the later commits of the release leave unchanged; they
+add its records and documents. ``make handoff CONFIG=ardrossan16_wide``
+builds the views under ``build/ardrossan16_wide/handoff``: GDS, LEF, Liberty
+at SS, TT and FF (each in a session of its own corner), the routed netlist,
+SPEF at each corner, the four mode SDCs at 1.0 GHz (5 ns in shift), the
+spare map as ``spare_map.csv`` and the feed points as ``feed_points.csv``,
+with *Ardrossan-MD pin list of the low-row derivative* and the notes and
+group map of *Ardrossan-MD integration notes at 16 lanes* (section 12 for
+this block). Section 12.7 of the notes lists what an integrator changes when
+swapping the base for this block. The routed layout is pictured in
+``doc/layout16_wide.png``, its floorplan in ``doc/floorplan16_wide.png`` and
+its placed density in ``doc/density16_wide.png``.
+
+On the release layout, ``make handoff`` wrote the pin list and passed the
+GDS check, and ``handoff-sdc-check``, ``handoff-views-check`` and the feed
+point check passed; the bad cases of these checks were each rejected for
+their own fault (run record, section 8).
+
+8.3 Measured figures of 1.4
+---------------------------
+
+The release run (``signoff run signoff/ardrossan16_wide.toml --release``)
+ended SIGNOFF PASS with 29 checks passed, the outline goal among the 8
+goals, and every own check of the block passed on its layout (15 of 15, and
+13 of 13 bad inputs rejected). The table gives its figures beside the base
+of release 1.2 (run ``base16_release``).
+
+==================================  =====================  =================  ====================
+Target                              Specification          1.2 base           1.4 low-row block
+==================================  =====================  =================  ====================
+Setup at SS, every mode             0 ps                   +57.2 ps           +52.8 ps
+Hold at FF, every mode              0 ps                   +12.2 ps           +11.4 ps
+Ports without a pin register,       0 ps                   not read           ``cand_ready`` +78.9
+func, setup SS / hold FF                                                      / +31.0, ``dec_ready``
+                                                                              +114.9 / +30.5,
+                                                                              ``mbist_fail`` +328.8
+                                                                              / +42.8 ps
+Macro pin setup slack, func, SS     50 ps                  411.3 / 524.1 ps   468.3 / 555.7 ps
+                                                                              in / out
+Clock skew / mean arrival, SS       sign-off clocks check  27.4 / 271.9 ps    28.7 / 248.0 ps
+Superblock interval at 16 lanes     3,400 cycles           3,330              3,330
+Decision latency                    96 cycles              48                 48
+List loop                           40 cycles              8                  8
+Self-test                           16,000 cycles          2,572              2,572
+Synthesized cells                   limit 100,000          63,615             63,714
+Placed cells                        none                   79,617             80,487
+SLVT share                          28%                    0%                 0%
+Utilization after macros and halos  54%, within 1 point    54.77%             54.33% placed, 60.33%
+                                                                              routed
+Outline (um)                        area goal              278.10 x 139.05    342.63 x 114.21
+                                                           (38,670 um2)       (39,131.8 um2)
+Scan, flops a chain                 12 chains within 5%    1,565 or 1,566     1,566 to 1,569
+Static IR drop                      2% per rail            1.60% (11.2 mV)    1.55% (10.9 mV)
+Power at the workload               none                   113.4 mW           112.5 mW
+Of which the clock / leakage        none                   7.24 / 2.22 mW     6.27 / 2.22 mW
+Coverage, lines / branches          90%                    100% / 99.8%       100% / 99.8%
+Mutants at the release              26 of 30, 14 of 20     27 of 30, 18 of    27 of 30, 18 of 20
+                                                           20
+==================================  =====================  =================  ====================
+
+The base's macro-pin slack comes from its own check in the clean-checkout
+run ``signoff_clean_eff1964``. The goals check passed 8 of 8 with the
+outline goal (39,131.77 against at most 39,132 um2) and the record check 21
+of 21 against the row of run ``signoff16_wide_record``. Without
+``--release`` the sign-off command counts the case testbench too, which
+catches mutant 17, and the draw then gives 28 of 30.
+
+8.4 Power and drop
+------------------
+
+At the workload at TT the block draws 112.5 mW against the base's 113.4 mW:
+the 17 macros by their views 90.5 mW as in the base, and the logic 21.9 mW
+against 22.9 mW, of which the clock 6.27 mW against 7.24 mW, since the tree
+from the middle pin is shorter. Leakage at TT is 2.22 mW in both. The drop
+is judged with the logic at the workload and all 17 memories at full access
+(42.5 mW, 64.4 mW in all): 1.55% on VDD (10.9 mV) and 1.49% on VSS, against
+the base's 1.60%, which leaves 0.45% of the 2% limit for the pipe's grid.
+The figure holds with the pipe's M8 rows at the base's offset, or moved by
+a whole 50 um pitch, which lands the same rows. Moved by part of a pitch it
+ranges from 0.84% to 2.25%: at -5.9 um, or with one row lost, the block
+alone exceeds the limit (integration notes at 16 lanes, section 12.4). The
+specification fixes the offset at the base's.
+
+8.5 Building each block
+-----------------------
+
+Every block is built from a clean checkout as follows. The ECO starts from
+the base's final database, and the grade and the low-row derivative from
+ECO 1's patched sources, so their make calls bring what they need up to
+date first.
+
+.. code-block:: text
+
+   make gds timing                            # 8 lanes, build
+   make CONFIG=ardrossan16 gds timing         # base, build/ardrossan16
+   make CONFIG=ardrossan16eco1 gds            # base, then ECO 1, build/ardrossan16eco1
+   make CONFIG=ardrossan16_1100 gds timing    # the 1.1 GHz grade, build/ardrossan16_1100
+   make CONFIG=ardrossan16_wide gds timing    # the low-row derivative, build/ardrossan16_wide
+   make CONFIG=ardrossan16eco1 handoff        # views of release 1.2
+   make CONFIG=ardrossan16_1100 handoff       # views of release 1.3
+   make CONFIG=ardrossan16_wide handoff       # views of release 1.4
+   make signoff                               # all five, sign-off, own checks, release hashes
+
+``make signoff`` builds the five blocks from the RTL to the GDS, runs the
+whole sign-off and the own checks of each, and then ``make
+release-unchanged`` with its bad case. The targets of section 7.5 take
+``CONFIG=ardrossan16_wide`` as well; these are new with 1.4:
+
+===========================  ==================================================================
+Target                       Result
+===========================  ==================================================================
+``make feed-points``         the feed point view of the low-row derivative from its final DEF,
+                             checked against the sign-off sources
+``make feed-points-check``   the layout's feed points against the sign-off sources and the
+                             committed view (``feed-points-check-bad``: its bad cases)
+``make feed-shift-drop``     the sign-off's drop check alone with the pipe's rows at
+                             ``FEED_SHIFT_ROWS``
+``make unit-placement``      each unit's x span and area by part of the floorplan in the final
+                             DEF
+``make m7-tracks``           the M7 tracks that the supply straps leave free over the block
+``make drop-estimate``       the drop before routing on the floorplan or placement
+``make crossing-report``     slack into and out of every register pipe that crosses the block
+``make floorplan-pictures``  the floorplan picture and the placed density map
+===========================  ==================================================================
+
+``make signoff`` was run once, uninterrupted, from a fresh clone of the
+release commit 5a9ea03, with an empty HOME and 8 threads (run
+``signoff_release14_clean``, run record *Release 1.4: the low-row
+derivative*, section 13). It took 2 h 1 min, and its results are given in
+the table below. All nine release hashes of releases 1.0 to 1.4 held, a
+changed DEF was rejected, and the low-row block's figures equal those of
+its release run.
+
+======================  ==========================  ===============
+Block                   Sign-off                    Own checks
+======================  ==========================  ===============
+``ardrossan``           SIGNOFF PASS, 29 passed     12 of 12 pass
+``ardrossan16``         SIGNOFF PASS, 29 passed     13 of 13 pass
+``ardrossan16eco1``     SIGNOFF PASS, 30 passed     14 of 14 pass
+``ardrossan16_1100``    SIGNOFF PASS, 29 passed     14 of 14 pass
+``ardrossan16_wide``    SIGNOFF PASS, 29 passed     15 of 15 pass
+======================  ==========================  ===============
+
+8.6 Corrections to earlier notes
+--------------------------------
+
+* Section 5.4 said that control mutant 108 is set aside at 16 lanes by the
+  sign-off command's rule. The command proves it equivalent there (verdict
+  ``equivalent``, run ``mutants16_108``); the section now says so.
+* The clock figures now name what they are. In tables labelled as the
+  sign-off's, "mean arrival" is the sign-off clocks check's mean: 250.5 ps
+  at SS for the base of 1.1 (run ``signoff16_release``), which section 6.4
+  gave as 250.4 ps, the project's own clock check's mean on the same
+  parasitics, and 272.6 ps for the grade, which section 7.3 gave as 272.5 ps
+  from its own check. The latest arrival is never quoted as insertion.
+* The CI times of section 7.6 stand beside the commit and run that
+  measured each; section 8.7 adds 1.4's.
+
+8.7 Checks on every landing
+---------------------------
+
+CI runs the steps of section 7.6 and, for the low-row derivative, its
+synthesis, its flow through scan stitching with the floorplan check, the
+early sign-off run on its stitched DEF, and its lock, design and bench run
+beside the other function runs.
+
+=======  =====  ==================================================================
+Commit   Steps  Time
+=======  =====  ==================================================================
+c68a78c  38     7 min 1 s alone on the machine
+83df234  38     6 min 59 s alone on the machine
+a36c9a6  38     9 min 13 s, beside the release check's first 15 minutes
+=======  =====  ==================================================================
+
+8.8 Known limits of 1.4
+-----------------------
+
+* Mutants 15 and 19 survive as in the released blocks, and control mutants
+  101 and 102 too. At a release the sign-off command counts the design's
+  own testbench alone, so mutant 17 counts as a survivor: 27 of 30 (bar 26)
+  and 18 of 20 in control logic (bar 14).
+* The macros have typical-only timing views, with a 10% derate, so every
+  figure on a path to or from a macro is an estimate, and they are black
+  boxes in the GDS.
+* The candidate egress keeps the least port margin, ``cand_ready`` +78.9 ps
+  and ``cand_data`` +131.0 ps of setup at SS: its registers sit at x = 220
+  to 237 um, beside the list pipe that feeds them, about 220 um from the
+  west pins. Met and not moved; the run record gives what would be done.
+* The drop holds only with the pipe's M8 rows at the base's offset (or a
+  whole pitch away): at -5.9 um, or with one row lost, the block alone
+  exceeds 2%.
+* The denser M7 straps leave the pipe 26% fewer M7 tracks per um over the
+  block than over the base (65.3% against 88.3% of the tracks free).
+* Setup's worst paths (+52.8 ps) are in stage 2 of the lane reduction, with
+  about 30 ps of clock skew against them in the west strip; hold's least
+  (+11.4 ps) is a scan link from a spare flop.
+* The views read the hold of the ``in_side`` inputs up to 8.4 ps better than
+  flat timing at SS; a pipe that times from the views alone keeps that
+  margin there.
+* The rtl check rests 6 of its 57,664 compare points on 20,000 random
+  cycles rather than a proof, and the DRC deck ran on 84 of the die's 420
+  windows.
 * signoff/pending holds no row.

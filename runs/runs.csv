@@ -59,3 +59,4 @@ feed_shift_29p9_79p9,2026-12-23,0a0c773,sign-off drop check alone on the release
 feed_shift_51p0_101p0,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed rows at 51.0 and 101.0 um (pipe offset +31.9 um; pass drop 1.08%),not run,not run,not run,not run,not run,not run,not run,not run
 feed_shift_8p3_58p3_108p3,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed rows at 8.3 and 58.3 and 108.3 um (pipe offset -10.8 um; pass drop 0.84%),not run,not run,not run,not run,not run,not run,not run,not run
 feed_shift_69p1,2026-12-23,0a0c773,sign-off drop check alone on the release layout with the feed row at 69.1 um alone (the row at 19.1 lost; FAIL drop 2.19% VDD),not run,not run,not run,not run,not run,not run,not run,not run
+signoff_release14_clean,2026-12-23,5a9ea03,final of all five blocks from a clean clone of the release commit (make signoff 2 h 1 min; 29 / 29 / 30 / 29 / 29 passed and all SIGNOFF PASS; own checks 12/13/14/14/15; release hashes 9 of 9 OK; bad case rejected; low-row final DEF equal to release 1.4's),52.8 (low-row),0.0 (low-row),11.4 (low-row),0,0,13112.1 (low-row),54.33 (low-row),56.06 (low-row)
