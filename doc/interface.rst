@@ -86,7 +86,8 @@ complement in 1/8 pel and must lie in -16,383 to 16,383. The superblock's left
 edge ``x0`` and top edge ``y0`` (64 times its column and row) must be less than
 ``width + 2,064`` and ``height + 2,064``, so that the clamp limits of the list
 stay in 15 bits, and its above-row store columns (specification, section 2.6)
-must lie below 1,024.
+must lie below 1,024. The flags of bits [114:112] are used as given, at any
+position.
 
 =========  ==========================================================
 Bits       Field
@@ -114,8 +115,9 @@ section 2.5 as written, so past ``width + 16`` the upper column limit
 (likewise for rows). Its write-back leaves the entries that it writes
 undefined: the left column and above-left entry of its stream, and the
 above-row entries at its columns, which for stream 0 beyond column 59 belong
-to stream 1. A later superblock may take such an entry as available only after
-a superblock inside the frame has written it again.
+to stream 1. Any superblock also leaves undefined its entries at 8x8 positions
+outside the frame. A later superblock may take such an entry as available only
+after a superblock inside the frame has written it again.
 
 3.3 Pixel beats
 ---------------
@@ -135,8 +137,11 @@ so that every 16x16 block is complete after 16 beats.
 A configuration write carries its address in ``in_data[9:0]`` and its data in
 ``in_data[63:32]``, and has no reply. A configuration read carries its address
 in ``in_data[9:0]`` and its tag in the sideband, and is answered by one reply
-beat on the candidate egress. After a read the ingress takes no further beat
-until the reply has been queued for the candidate egress.
+beat on the candidate egress. Other bits of the beat are ignored. After a read
+the ingress takes no further beat until the reply has been queued for the
+candidate egress. With ``cand_ready`` low the candidate egress holds two
+replies, or one behind a waiting list packet, and the next read then holds the
+ingress until a beat leaves.
 
 4 Registers
 ===========
@@ -164,8 +169,11 @@ Address            Name        Fields                                           
 
 In PART_COST, ``s`` is 0 for 16x16, 1 for 32x32 and 2 for 64x64 blocks, and the
 partition context ``ctx`` runs from 0 to 3. MODE_COST has seven mode contexts
-and REF_COST three reference contexts. In MV_COST, component 0 is the row and 1
-the column. Frame width and height must be multiples of 8 and at least 64.
+and REF_COST three reference contexts. In PART_COST, MODE_COST and REF_COST,
+byte ``i`` (bits ``8i+7`` to ``8i``) holds the cost of code ``i`` of section 5.2,
+and byte 3 of PART_COST the cost of split. In MV_COST, component 0 is the row
+and 1 the column. ``n`` runs to 63, and words 42 to 63 are stored and read back
+but never used. Frame width and height must be multiples of 8 and at least 64.
 
 A header copies its stream's shadow set into the active set of the
 superblock's parity, which is the count of headers since reset, modulo 2. Every
@@ -297,11 +305,12 @@ in flight                            only through its header, so no superblock i
 MV_COST writes                       Apply from the next header of the stream.
 Reply and list packet                Leave in the order of the ingress beats that caused
                                      them.
-Decision egress held off             The decision of a superblock is kept until its records
-                                     have left. The ingress stops before the second
-                                     candidate of the next superblock until then.
+Decision egress held off             The decision egress holds five records of a
+                                     superblock. The ingress stops before the second
+                                     candidate of the next superblock until the last record
+                                     has been read from the best store.
 Candidate egress held off            A list packet waits whole. The list of a superblock is
-                                     not built while the packet of the superblock two back
+                                     not built while the packet of the superblock before it
                                      is still waiting, and the ingress then stops before
                                      that superblock's second candidate.
 ===================================  ======================================================
@@ -321,9 +330,9 @@ contents, so after a reset each stream must start again at a frame start.
 
 Call R0 the first rising edge at which ``rst_n`` is sampled high again. The
 logic leaves reset at edge R3 and ``in_ready`` rises at edge R3, so a beat
-offered from the first cycle after reset is taken at edge R4. The block is between superblocks after reset, so that beat must be a
-header or a configuration beat. ``rst_n`` must stay low for at least four
-cycles.
+offered from the first cycle after reset is taken at edge R4. The block is
+between superblocks after reset, so that beat is taken as one between
+superblocks (section 3.1). ``rst_n`` must stay low for at least four cycles.
 
 9 Memory self-test
 ==================
@@ -338,7 +347,8 @@ integration notes. ``mbist_done`` rises at edge R2571, with the edges named as
 in section 8. A reset during the run, with ``mbist_en`` held high, clears
 ``mbist_done`` and ``mbist_fail`` from edge E3 and starts the run again when
 it ends, so ``mbist_done`` rises at edge R2571 of that reset. Leaving the
-self-test takes another reset with ``mbist_en`` low.
+self-test takes another reset with ``mbist_en`` low. With ``mbist_en`` low
+both are 0 from edge E3.
 
 10 Scan and capture
 ===================

@@ -62,10 +62,10 @@ The rate of candidate ``c`` is taken once per superblock:
 
 where ``MVR(c)`` is zero except for NEW candidates, for which it is
 ``MV_COST[0][bin(|dr|)] + MV_COST[1][bin(|dc|)]`` with ``(dr, dc)`` the NEWMV of
-the reference less its NEAREST. ``bin(v)`` is ``v`` below 32 and
-``32 + floor(log2 v) - 5`` above, at most 41. The weighted rate is
-``LR(c) = (LAMBDA * R(c)) >> 4``. The cost of a part for a candidate is its SAD
-plus ``LR(c)``, saturated at ``2^26 - 1``.
+the reference less its NEAREST after the clamp of section 2.5. ``bin(v)`` is
+``v`` below 32 and ``32 + floor(log2 v) - 5`` above, at most 41. The weighted
+rate is ``LR(c) = (LAMBDA * R(c)) >> 4``. The cost of a part for a candidate is
+its SAD plus ``LR(c)``, saturated at ``2^26 - 1``.
 
 The best candidate of a part is the one with the least cost. A later candidate
 replaces the best only with a strictly lower cost, so equal costs keep the
@@ -104,11 +104,11 @@ The tree is decided bottom up. For a square ``B`` of size ``S`` with its top-lef
   EDGE_VAR_OFF (register CONTROL) is set in the active set of the square's
   superblock, which leaves such a square its whole edge set.
 * The partition context is ``above + 2 * left``. ``above`` is 1 when any
-  above-row entry over the columns of ``B`` holds a smaller block than ``S``,
-  and ``left`` the same for the left-column entries over its rows. Every block
-  of the superblock, inner ones too, takes these entries from the superblock's
-  outer neighbours, so the decision of a block never waits for a sibling. An
-  unavailable entry counts as 64x64.
+  above-row entry over the columns of ``B`` holds a square size (record bits
+  [55:54]) smaller than ``S``, and ``left`` the same for the left-column
+  entries over its rows. Every block of the superblock, inner ones too, takes
+  these entries from the superblock's outer neighbours, so the decision of a
+  block never waits for a sibling. An unavailable entry counts as 64x64.
 * The costs are ``C_none = best(whole) + LRp(none)``,
   ``C_horz = best(top) + best(bottom) + LRp(horz)``,
   ``C_vert = best(left) + best(right) + LRp(vert)`` and
@@ -131,7 +131,8 @@ column 6. The above row is available when the superblock row is not 0 and the
 header does not start a frame, and an above entry when its column is also
 inside the frame. The left column is available unless the header starts a
 frame, a row or a tile, and a left entry when its row is also inside the
-frame. The above-left entry needs both.
+frame. The above-left entry is available when the above row and the left
+column both are.
 
 For each reference the first available entry of that reference gives NEAREST,
 and the first later one with a different vector gives NEAR. A missing vector is
@@ -204,9 +205,9 @@ candidate 11 each square is decided as soon as its parts are final, and the
 decision egress then reads store 1 once per record.
 
 The ingress stops before the first beat of candidate 1 of a superblock while
-that superblock's rates are not ready, or while the previous superblock still
-has records to read out. With both egresses ready neither condition holds at
-that point.
+that superblock's rates are not ready, or while the last record of the
+previous superblock has not been read from the best store. With both egresses
+ready neither condition holds at that point.
 
 4 Latency budgets
 =================
@@ -507,10 +508,10 @@ lanes that cycle falls in the idle second cycle of a beat.
 Nothing else stops the ingress in steady streaming. The only stop inside a
 superblock is the one before the first beat of candidate 1 (section 3), which
 waits for the superblock's rates and for the last record of the previous
-superblock. The rates reach the ingress 72 cycles after the header at either
-lane count, and the first beat of candidate 1 moves 514 cycles after the header
-at 16 lanes, so that stop does not act while both egresses are ready. The
-other 70 cycles are therefore a reserve for gaps in ``in_valid`` from the
+superblock to be read from the best store. The rates reach the ingress 72
+cycles after the header at either lane count, and the first beat of candidate 1
+moves 514 cycles after the header at 16 lanes, so that stop does not act while
+both egresses are ready. The other 70 cycles are therefore a reserve for gaps in ``in_valid`` from the
 upstream stage and for a late stop before candidate 1. Configuration is not
 counted in them (section 10.6). The workload at 16 lanes was also simulated
 with a monitor that printed every cycle in which a beat was offered and not
